@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone by working concrete cases
+through it: pin counts against the floorplan, budgets across boundaries, the log
+update at the minimum burst spacing, relock across read gaps, and resets of one
+domain. Each fault below has a failing case, and the fix is in the plan and the
+interface document. The last column names the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A north partition's cascade needed 250 to 390 pins (both partitions' read data,
+       eight lanes' phases, window, chains, scan) against about 190 Metal2 tracks in a
+       90 um gap between the SRAMs.
+     - high
+     - The north partition muxes its own and its south neighbour's read data onto one
+       64-bit bus, the register chain is eight bits wide, and the ``up_`` pins use Metal2
+       and Metal4 in a 100 um gap and TopMetal1 above the SRAM strips.
+     - Partition pin placement with a count per edge and layer; global route of
+       ``bcr_quad`` with no overflow in the gap (not yet run).
+   * - R2
+     - A one-word burst found no prefetch edge: with the slot known only at the window,
+       slot 10 ending at 0 writes at 6, and slot 12 on the same bank ending at 5 had
+       only edge 6 to read, which the write owns.
+     - high
+     - Bursts are announced three cycles ahead and a prefetch may run until ``E+2``.
+     - The enumeration in tests/prefetch_schedule.py (the plan, "Every prefetch finds
+       a free edge"), the RTL assertion, and the bench run ``test=hazards``.
+   * - R3
+     - Relock reached the predictor too late: the words after a one-word preamble
+       burst were predicted from the frozen phase and their loop sums moved the
+       integrator after the NCO load.
+     - high
+     - The relock phase drives the predictors through a bypass from the next word on;
+       the NCO is loaded at the preamble word's own update.
+     - Bench run ``test=relock``.
+   * - R4
+     - Forwarding missed same-slot writes that landed while the prefetch was in the
+       capture or mux stage, and two same-slot bursts ending one cycle apart lost one
+       burst.
+     - high
+     - The adder takes the newest in-flight record of the slot: the new-record
+       register, then any write that landed after the prefetch read, then the
+       prefetched record.
+     - Bench run ``test=hazards`` (every distance between two same-slot updates,
+       loops of 1, 2 and 3 slots).
+   * - R5
+     - The lane size table summed to 3,900 cells against 3,500, so the outline and
+       the ``LOOP_TAPS`` choice rested on a wrong count.
+     - medium
+     - The outline and ``LOOP_TAPS`` are derived from the first synthesis.
+     - First synthesis, recorded in runs/.
+   * - R6
+     - ``first`` and forwarding contradicted each other: pattern A's last burst on
+       slot 0 was forwarded into pattern B's first burst on slot 0.
+     - medium
+     - ``first`` forces the old record to zero after all forwarding.
+     - Bench run ``test=hazards`` (pattern change on one slot, loops of 1 and 3).
+   * - R7
+     - A reset of one domain left the ring handshake open: a core reset during a ring
+       write let the write land after release, and a ring reset let an old acknowledge
+       complete the first new access.
+     - medium
+     - Each reset is seen by the other domain as a flag, the ring side accepts no
+       access while the core is in reset, and the core side waits for the request to
+       fall after any reset.
+     - Bench run ``test=resets``.
+   * - R8
+     - SRAM input hold was understated (about 1.05 ns on ``A_DIN`` at the slow corner,
+       1.38 ns at the table's end on ``A_ADDR``), so a clock advance of 0.8 ns left
+       -0.05 to +0.1 ns.
+     - low
+     - The SRAM clock is advanced by about 1.0 ns, ``A_BM`` is tied high and hold
+       buffers are budgeted on the other inputs.
+     - Sign-off hold of ``bcr_quad`` at the slow and fast corners (not yet run).
+   * - R9
+     - The recovered phase was four words ahead of the edge mask beside it, because
+       the NCO extrapolates over the loop delay.
+     - low
+     - The output stage removes the extrapolation.
+     - Bench runs ``test=freq_offset`` and ``test=latency``.
+   * - R10
+     - Cells in the channels and margins had no supply.
+     - low
+     - TopMetal1 pairs and Metal1 rails in the channels and margins where cells sit.
+     - Top-level power grid check with no unconnected supply, in CI through
+       placement (not yet run at the top).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The statistics started with the first word predicted from the new phase, so a
+       one-word burst logged no edges and a two-word burst half of them.
+     - high
+     - The preamble word's errors are moved to the new phase before they are summed,
+       and the statistics use every word in the window.
+     - Bench run ``test=relock`` (one-word bursts log their edges).
+   * - S2
+     - A relock two words after the previous burst overwrote the recovered phase of
+       that burst's last words, because the NCO was loaded before their outputs.
+     - high
+     - The relocked phase stays in the predictor bypass for three words, and the NCO
+       is loaded only at the preamble word's own update.
+     - Bench run ``test=relock`` (back-to-back two-word bursts with a phase step).
+   * - S3
+     - With two-word bursts back to back every loop sum was dropped as predicted
+       before a relock, so the frequency was never corrected.
+     - high
+     - No loop sum is dropped. The sums of the words before a relock update the
+       integrator, and only their phase correction is replaced by the relock.
+     - Bench run ``test=relock`` (a wrong starting period converges).
+   * - S4
+     - Each reset cleared handshake flip-flops asynchronously while the other domain
+       sampled them, and a short reset pulse through plain flops could be missed.
+     - medium
+     - The other domain's reset sets a flag asynchronously, the flag is synchronized
+       and acts as a synchronous clear.
+     - Bench run ``test=resets``; crossings check at sign-off (not yet run).
+   * - S5
+     - Per-burst skew and lane figures were overwritten two cycles later, long before
+       the register ring could read them.
+     - medium
+     - Snapshot registers capture a programmed slot's figures, with valid, until they
+       are armed again.
+     - Bench run ``test=snapshots``.

@@ -1,0 +1,225 @@
+Skathi-BCR plan
+===============
+
+Skathi-BCR recovers the strobe timing of the sixteen lanes of a 920 MT/s memory
+device and keeps per-burst strobe statistics. It sits in the memory-tester timing
+ASIC, one per test site. A time-to-digital front end outside the block delivers,
+every 8.695 ns core cycle and for every lane, an eight-slot edge mask and an 8-bit
+fine time for each slot. Each lane locks a PI loop and NCO to those edges and drives
+its recovered phase, period, edge mask and lock flags to the DQ capture block on the
+east side. At the end of every burst the lane sums are added into a log record for
+that burst slot, so that repeated pattern loops build up per-slot statistics.
+
+This document is the specification of the implementation. What is seen at the
+ports and in the registers is defined in the Skathi-BCR interface document, which
+the reference model and the testbench follow.
+
+Levels
+------
+
+=======================  ====================================================
+Item                     Name
+=======================  ====================================================
+Block (top level)        ``skathi_bcr``
+Partition                ``bcr_quad``, hardened once and placed four times
+Partition instances      ``u_quad_nw``, ``u_quad_ne``, ``u_quad_sw``, ``u_quad_se``
+Core clock               ``core_clk`` on port ``clk``, 8.695 ns
+Ring clock               ``ring_clk`` on port ``ring_clk``, 40 ns, asynchronous
+Modes                    ``func`` and ``shift`` (scan shift, 50 ns on both clocks)
+Resets                   ``rst_n`` (core), ``ring_rst_n`` (ring)
+Sizing parameter         ``LOOP_TAPS`` in ``bcr_pkg``
+=======================  ====================================================
+
+A partition holds four lanes (``bcr_lane``), the read-modify-write log
+(``bcr_log`` on four ``bcr_log_sram``), its registers and a node of the internal
+register chain. The top holds the burst-window generator (``bcr_window``), the
+cross-lane skew unit (``bcr_skew``), the log readout (``bcr_readout``), the register
+ring node (``bcr_ring``) and its own registers.
+
+Lane pipeline
+-------------
+
+Word ``w`` is at the block's west pins in cycle ``w``. Every lane has the same
+registers at the same edges, so the sixteen lanes stay aligned across the block.
+
+=====  ==========================================  ==================================================
+Edge   Register                                    Work in the cycle before it
+=====  ==========================================  ==================================================
+w+1    timestamp port register, partition west     capture (after the partner's feedthrough for east lanes)
+w+2    edge errors, preamble result                phase base (NCO or relock bypass), eight predictions
+                                                   ``b + k*P``, errors; masked compare of the mask
+                                                   history, leading-one detection, relock phase
+w+3    loop and statistics partial sums            relock correction per slot, sums over
+                                                   ``LOOP_TAPS`` slots and over all eight
+w+4    loop filter, burst accumulators             proportional and integral terms
+w+5    NCO phase and period, lock flag             NCO update (timestamp to NCO update: 5)
+w+6    recovered-timing port register              ``phi - 32*P``, period, delayed mask, lock flags
+                                                   (timestamp to ``rec_*``: 6, fixed)
+=====  ==========================================  ==================================================
+
+The NCO register written at edge ``w+5`` is the phase base of word ``w+4``, so the
+loop delay is four words and the NCO extrapolates over them. The output stage takes
+the extrapolation out again (``phi - 32*P``), so ``rec_phase`` is the phase of the
+word whose mask is on ``rec_edge_mask`` in the same cycle.
+
+Relock
+~~~~~~
+
+Outside a burst window the filter and NCO hold their state. At the first word of a
+window the preamble matcher compares the mask history with the programmed preamble.
+On a match the first edge of the word gives the relock phase ``phi_R``, registered at
+edge ``p+2`` for a preamble word ``p``. Three things follow from it.
+
+- The words ``p+1`` to ``p+3`` are predicted from a bypass that starts at ``phi_R`` and
+  advances one word per cycle. The NCO register of those cycles still belongs to the
+  old lineage, and it serves the recovered phase of the previous burst's last words.
+- The preamble word's own errors, which were predicted from the old phase, are moved
+  to the new phase by the difference of the two phases before they are summed. The
+  statistics therefore use every edge of the burst, the preamble word's included, and
+  a one-word burst logs its edges.
+- At edge ``p+5``, the preamble word's own NCO update, the NCO is loaded with ``phi_R``
+  extrapolated by four words. The loop sums of the three words before the relock have
+  already updated the integrator by then, so a run of short bursts keeps correcting the
+  frequency. Only their phase corrections are replaced.
+
+Log update
+----------
+
+Each partition keeps a 128-bit record per burst slot, 1,024 slots deep. Local lane
+``l`` owns 32 bits: a 12-bit edge count and a 20-bit offset sum, both added over
+pattern loops. The withdrawn 1024x64 macro is replaced by four 512x64 macros, two wide
+and two banks deep. Record bits 63:0 live in ``log_lo_even`` and ``log_lo_odd``, bits
+127:64 in ``log_hi_even`` and ``log_hi_odd``, and slot parity selects the bank.
+
+Timing of one update
+~~~~~~~~~~~~~~~~~~~~
+
+Burst end ``E`` is the cycle in which the burst's last word is at the west pins.
+
+=========  ==============================================================
+Edge       Step
+=========  ==============================================================
+s-2        announcement (slot, ``first``) registered; it was on the bus in cycle s-3
+s .. E+2   prefetch read of the old record at the first free edge of the bank
+r+1        read data captured in registers at the macro's pins
+r+2        bank mux, prefetched record held in the burst's table entry
+E+4        lane sums final
+E+5        new record = old + lane sums, in the new-record register
+E+6        write of both macros of the bank (burst end to write-back: 6)
+=========  ==============================================================
+
+The adder's old record is zero when ``first`` is set. Otherwise it is the newest
+record of the slot still in flight: the new-record register if it holds the same slot
+(a same-slot burst that ended at ``E-1``), else the last same-slot write that landed
+after the prefetch read (each table entry watches the write port), else the prefetched
+record. Writes have a fixed edge and priority over every read.
+
+Every prefetch finds a free edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst case puts every burst on one bank. A burst needs one read and one write,
+and bursts start at least two cycles apart, so the bank is busy at most one edge in
+each on average and the reads have to fit between the writes. The window of a
+prefetch is ``s`` to ``E+2``, at least three edges for a one-word burst. The writes that
+fall into it belong to bursts that ended in cycles ``s-6`` to ``E-4``. Two burst ends can
+be one cycle apart only when the second burst is a single word, and the next end is then
+at least two cycles later, so three consecutive cycles hold at most two burst ends, and
+at least one edge of a one-word burst's window is free of writes.
+
+That bound alone does not cover a prefetch that waits behind an older one. We settle
+it by enumeration: tests/prefetch_schedule.py schedules every sequence of up to seven
+bursts on one bank, with lengths of one to three words and gaps of zero to two cycles
+beyond the minimum, exactly as the log does, and finds every prefetch done by ``E+2``.
+Longer bursts only widen the window. The same script with the first read at ``s+1``
+fails on the sequence ``(0,2) (5,7) (10,12) (15,17) (18,18) (22,22)``, which shows that
+the announcement three cycles ahead is needed. The RTL carries an assertion that no
+prefetch is still pending at ``E+3``.
+
+Readout and the log
+~~~~~~~~~~~~~~~~~~~
+
+Readout reads use the SRAM edges that writes and prefetches leave. A readout read
+returns the record as written by every earlier write. It never shares an edge with a
+write of its macro, so a readout that waits while an update writes its slot returns the
+updated record. With bursts at the minimum spacing on one bank the readout waits until
+the traffic leaves an edge.
+
+Clocks and resets
+-----------------
+
+Only ``bcr_ring``'s serial side runs on ``ring_clk``. The partitions have one clock.
+Each reset is asserted asynchronously and released through a two-flop synchronizer of
+its own domain, bypassed in test mode.
+
+A reset of one domain alone is seen by the other as a flag. The other reset sets the
+flag flip-flop asynchronously, the flag clocks in 0 at every edge, and a two-flop
+synchronizer follows it. A short reset pulse is therefore held until the next edge and
+cannot be missed, and the logic behind the synchronizer sees only a clean synchronous
+clear. Every flip-flop that the other domain samples changes only on its own clock.
+
+=======================  =========================================================
+Reset                    Outcome
+=======================  =========================================================
+core alone               The whole core domain restarts. The ring side passes every
+                         frame for the block on with ``ack`` = 0 until the core is out
+                         of reset, and drops a request that was waiting.
+ring alone               The ring side forgets its frame. The core side lets a chain
+                         frame in flight return, drops it, and takes no new request
+                         until it has seen the request low.
+=======================  =========================================================
+
+Modes, scan and clock gating
+----------------------------
+
+The ``func`` mode holds ``scan_en`` and ``test_mode`` low. The ``shift`` mode holds both
+high and runs both clocks at 50 ns (20 MHz). The design is full scan: every flip-flop
+becomes a scan flip-flop after synthesis, the ``ring_clk`` registers sit on a chain of
+their own (chain 19), and lockup latches go where a chain crosses a clock branch or a
+partition boundary. The south partitions' chains reach the north edge through their
+north neighbours.
+
+Clock gates (``bcr_clock_gate`` on the kit's ``sg13g2_slgcp_1``) hold the configuration
+and snapshot registers, which are written rarely. Their test enable is ``scan_en`` or
+``test_mode``, so every gate passes the clock in shift.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about 2:1, long west to east. The two "lo" SRAMs sit side by side
+along the north edge in R0 with their pins facing south, and the two "hi" SRAMs along
+the south edge, flipped (MX), with their pins facing north. Each SRAM is 784.48 x
+191.34 um. A gap of about 100 um between the two macros of each strip carries the clock
+pin, the cascade and most ``up_*`` and ``dn_*`` pins. The band between the strips holds
+the four lane bands, local lane 0 at the north, each a west-to-east pipeline with its
+partner's feedthrough beside it. The log logic lies along each strip's pin edge.
+
+Block
+~~~~~
+
+The four partitions sit in a 2 x 2 array in the south part of the block, separated by
+20 um channels, with NW and NE on top. A strip along the north edge holds the top-level
+units near the north pins and the partitions' ``up_*`` pins. The clock, reset and test
+enables reach the south partitions along the channels. All other south-partition
+traffic uses the cascade through the north neighbour.
+
+Every lane crosses exactly one partition besides its own, with no added cycle: the
+timestamps of an east lane cross its west partner's feedthrough, and the recovered
+timing of a west lane its east partner's. ``thru_out`` bit ``i`` leaves the east edge at
+the height at which ``ts_*`` bit ``i`` enters the west edge, so the wires across the
+channel are straight.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The partition has Metal1 rails, Metal5 straps over the SRAMs (which block Metal1 to
+Metal4 and bring their supplies up on Metal4) and TopMetal1 straps that are its supply
+pins. The top has TopMetal2 straps over the whole block joined to the partitions'
+TopMetal1 pins, TopMetal1 straps in the north strip, and TopMetal1 pairs with Metal1
+rails in the channels and margins where cells are placed. The 3% static drop is shared
+as 2.0% inside the partition and 1.0% in the top's grid, because the drops add and the
+top's grid is thick metal only.
+
+Routing layers: the partition uses Metal1 to TopMetal1, the top up to TopMetal2.
