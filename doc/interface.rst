@@ -410,10 +410,16 @@ frame on with ``hop - 1`` (modulo 64).
   and the node samples a new start bit from edge ``r106`` on.
 - A frame for the node while the core domain is in reset leaves as above with ``ack`` = 0. The
   ring passes on, marked as not accepted, every frame for the block during a core reset.
-- Otherwise the node raises a request to the core domain at edge ``r53``. The access runs on
-  the internal register chain. Once the acknowledge is back in the ring domain, at edge ``a``,
-  ``ring_out`` is 1 from edge ``a+1``, followed by the frame with ``ack`` = 1 and, for a read,
-  the register's value in ``data``.
+- Otherwise the node raises its request to the core domain at the first edge from ``r53`` on
+  at which the synchronized acknowledge is low. The access runs on the internal register chain.
+  The acknowledge comes back through a two-flop synchronizer; let ``a`` be the ``ring_clk`` edge
+  at which the synchronizer's second flop takes 1. At edge ``a+1`` the request falls and
+  ``ring_out`` rises, followed at edges ``a+2`` to ``a+53`` by the frame with ``ack`` = 1 and,
+  for a read, the register's value in ``data``. ``ring_out`` is 0 again from edge ``a+54``, and
+  the node samples a new start bit from then on.
+- If the synchronized core-reset flag (below) is high in a cycle in which the node waits with its
+  request raised, the request falls at the next edge and the frame leaves from that edge on, with
+  ``ack`` = 0, in the same way.
 
 A frame whose ``addr`` names a node that does not exist comes back with ``ack`` = 1 and, for a
 read, ``data`` = 0. Unused register indices read 0 and ignore writes.
@@ -444,6 +450,26 @@ access right after a reset    Taken normally; no acknowledge from before the res
                               acknowledge is low.
 ============================  ====================================================================
 
+The flag of the other domain's reset is a flip-flop that the other reset sets asynchronously and
+that clocks in 0 at every edge of its own clock, followed by a two-flop synchronizer. Each domain
+uses the synchronizer's output as a synchronous clear. Its own reset sets both synchronizer flops,
+so after its own reset each domain treats the other as in reset until the flag has been seen clear.
+
+The core half of the handshake works as follows, with ``req_s`` the request after two ``clk``
+flops:
+
+- In a cycle in which it is idle, sees ``req_s`` high and is not waiting for the request to fall,
+  it sends the chain frame: byte 0 is on its chain output in the next cycle, bytes 1 to 5 in the
+  five cycles after. For a read the data bytes are zero.
+- The frame returns to its chain input 32 cycles after it left (byte 0 on the output in cycle
+  ``c``, on the input in cycle ``c+32``). The edge that takes byte 5 raises the acknowledge and
+  holds the read data.
+- In a cycle in which the acknowledge is high and ``req_s`` is low, the acknowledge falls at the
+  next edge, and the core half is idle again.
+- A core reset, or a synchronized ring-reset flag, makes the core half wait until it sees
+  ``req_s`` low before it takes a request. A ring-reset flag that arrives while a frame is on the
+  chain lets the frame return and drops it, with no acknowledge.
+
 Internal register chain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -455,7 +481,8 @@ which the last byte of a frame for the node is on its input, the node decodes th
 next edge a write takes effect, a read samples the register, and the frame goes on with ``done``
 set and the read value in its data bytes.
 
-The chain runs from the core half through node 0 (top), node 1 (``u_quad_nw``), node 3
+Every chain byte travels with ``valid`` high, and the chain idles with ``valid`` low. The chain
+runs from the core half through node 0 (top), node 1 (``u_quad_nw``), node 3
 (``u_quad_sw``), back up through a register in ``u_quad_nw``, through node 2 (``u_quad_ne``) and
 node 4 (``u_quad_se``), back up through a register in ``u_quad_ne``, and into the core half.
 
