@@ -299,7 +299,7 @@ count          8       number of edges ``N``
 offset         18 s    sum of ``e'_k`` over all edges
 first          15      ``T_0`` (zero when ``N`` = 0)
 last           15      ``T_{N-1}`` (zero when ``N`` = 0)
-high           18 s    ``A + (last edge rises ? T_{N-1} : 0) + (first edge falls ? T_0 : 0)``
+high           18 s    ``A + (last edge rises ? T_{N-1} : 0) - (first edge falls ? T_0 : 0)``
 =============  ======  ================================================
 
 Edge ``j`` rises when ``j`` is even and ``LOOP.first_edge_falls`` is 0, or ``j`` is odd and
@@ -345,8 +345,8 @@ At each edge each SRAM does at most one operation, chosen in this order:
 3. the pending readout read, if it targets this SRAM and arrived early enough (below).
 
 A prefetch that happens at edge ``r`` misses no write, because every write to the slot at an
-edge in ``r+1 .. E+5`` is forwarded to the adder. The proof that every prefetch finds its edge
-by ``E+2`` is in the plan. A prefetch that would still be pending at ``E+3`` is an error of the
+edge in ``r+1 .. E+5`` is forwarded to the adder. Every prefetch finds its edge by ``E+2``
+(Skathi-BCR plan, "Every prefetch finds a free edge"). A prefetch that would still be pending at ``E+3`` is an error of the
 design and is caught by an assertion.
 
 Readout against an update
@@ -450,8 +450,9 @@ access right after a reset    Taken normally; no acknowledge from before the res
                               acknowledge is low.
 ============================  ====================================================================
 
-The flag of the other domain's reset is a flip-flop that the other reset sets asynchronously and
-that clocks in 0 at every edge of its own clock, followed by a two-flop synchronizer. Each domain
+The flag of the other domain's reset is a flip-flop that the other domain's internal reset (after
+its synchronizer) sets asynchronously and that clocks in 0 at every edge of its own clock, followed
+by a two-flop synchronizer. The flag therefore covers the whole time the other domain is in reset. Each domain
 uses the synchronizer's output as a synchronous clear. Its own reset sets both synchronizer flops,
 so after its own reset each domain treats the other as in reset until the flag has been seen clear.
 
@@ -681,3 +682,30 @@ A south partition (``up_position[1]`` = 1) answers on ``up_reg_out_*`` from its 
 north partition from the register behind ``dn_reg_in_*``. A north partition serves a read request
 with ``up_rd_south`` = 0 and passes the others south. Inputs on the south side of a south partition
 are tied low at the top.
+
+Corner cases
+------------
+
+==================================================  ==================================================
+Case                                                Outcome
+==================================================  ==================================================
+``PREAMBLE``, ``LOOP`` or ``SKEW_CTRL`` written     Undefined figures for the bursts in flight.
+while a burst is in flight                          Software changes them between bursts.
+register write and hardware update at one edge      The write wins, except that a sticky status bit
+                                                    that is set and cleared at one edge stays set.
+arming a snapshot at the edge at which it loads     The figures load, and the snapshot stays armed
+                                                    with valid clear.
+``READOUT_GO`` written at the edge at which the     Ignored, because the run is busy in the cycle
+last beat enters the buffer                         before.
+``READOUT_COUNT`` above 1024                        That many records are read, wrapping over the slots.
+``log_data`` while ``log_valid`` is low             Zero.
+a log record that was never written                 Undefined (the SRAM powers up unknown).
+the previous mask after a core reset                Zero, for the preamble history.
+the window generator after a core reset             No previous burst limits the next command.
+a frame passed on unchanged or turned away          It keeps its ``data``. A frame turned away during a
+                                                    core reset leaves with ``ack`` = 0.
+a write frame carried out                           It returns its own data with ``ack`` = 1.
+core-reset flag and acknowledge seen together       The flag wins: the frame leaves with ``ack`` = 0.
+ring-reset flag high in the core half               The acknowledge falls at the next edge, and no new
+                                                    chain frame is sent.
+==================================================  ==================================================
