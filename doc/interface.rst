@@ -523,7 +523,7 @@ Index      Name              Fields                                             
 =========  ================  ===========================================================  =============
 0x00       ``ID``            ``[31:8]`` 0x424351, ``[1:0]`` position                     constant
 0x01       ``PREAMBLE``      ``[15:0]`` value, ``[31:16]`` care                           0x00FF0000
-0x02       ``LOOP``          ``[3:0]`` kp_shift, ``[7:4]`` ki_shift, ``[17:8]`` lock_tol,  kp 4, ki 7,
+0x02       ``LOOP``          ``[3:0]`` kp_shift, ``[7:4]`` ki_shift, ``[17:8]`` lock_tol,  kp 5, ki 11,
                              ``[20]`` first_edge_falls                                    tol 64, 0
 0x03       ``STATUS``        ``[3:0]`` locked, one bit per local lane                     0
 0x04       ``SNAP``          ``[9:0]`` slot, ``[16]`` armed (W1 arms and clears valid),   0
