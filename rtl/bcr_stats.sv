@@ -237,7 +237,7 @@ module bcr_stats
         stat_last <= last_next;
         stat_high <= alternating_base + swing_s3
                    + (last_rises_s3 ? STAT_HIGH_W'(last_next) : '0)
-                   + (first_edge_falls ? STAT_HIGH_W'(first_next) : '0);
+                   - (first_edge_falls ? STAT_HIGH_W'(first_next) : '0);
       end
       stat_valid <= active_s3 && end_s3;
     end
