@@ -1,0 +1,95 @@
+# Skathi-BCR
+
+.PHONY: help
+help:
+	@echo "flow: kit quad-synth quad-floorplan quad-pins quad-pdn quad-global-place quad-place quad-report quad-abstract"
+	@echo "      top-synth top-floorplan top-pins top-pdn top-global-place top-place top-report ci-flow"
+
+# ---------------------------------------------------------------------------
+# Physical flow
+# ---------------------------------------------------------------------------
+# Each stage reruns only when its inputs changed; FORCE=1 reruns the stage named.
+# QUAD_VERILOG, QUAD_SDC, TOP_VERILOG and TOP_SDC override the sources.
+
+NUM_CORES ?= 4
+export NUM_CORES
+FLOW_RUN = python3 flow/run.py $(if $(FORCE),--force)
+
+.PHONY: kit kit-withdrawn
+kit:
+	flow/setup_kit.sh
+
+# an instance of the withdrawn macro must fail synthesis
+kit-withdrawn:
+	flow/check_withdrawn.sh
+
+# bcr_quad partition
+QUAD_STAGES = synth floorplan pins pdn global-place place report abstract
+
+.PHONY: $(addprefix quad-,$(QUAD_STAGES))
+quad-synth:
+	$(FLOW_RUN) bcr_quad synth
+quad-floorplan:
+	$(FLOW_RUN) bcr_quad floorplan
+quad-pins:
+	$(FLOW_RUN) bcr_quad pins
+quad-pdn:
+	$(FLOW_RUN) bcr_quad pdn
+quad-global-place:
+	$(FLOW_RUN) bcr_quad global_place
+quad-place:
+	$(FLOW_RUN) bcr_quad detail_place
+quad-report:
+	$(FLOW_RUN) bcr_quad report
+quad-abstract:
+	$(FLOW_RUN) bcr_quad abstract
+
+# skathi_bcr top
+.PHONY: top-synth top-floorplan top-pins top-pdn top-global-place top-place top-report
+top-synth: quad-abstract
+	$(FLOW_RUN) skathi_bcr synth
+top-floorplan: quad-abstract
+	$(FLOW_RUN) skathi_bcr floorplan
+top-pins: quad-abstract
+	$(FLOW_RUN) skathi_bcr pins
+top-pdn: quad-abstract
+	$(FLOW_RUN) skathi_bcr pdn
+top-global-place: quad-abstract
+	$(FLOW_RUN) skathi_bcr global_place
+top-place: quad-abstract
+	$(FLOW_RUN) skathi_bcr detail_place
+top-report: quad-abstract
+	$(FLOW_RUN) skathi_bcr report
+
+# partition through global placement; the stages stop on the flow checks
+.PHONY: ci-flow
+ci-flow:
+	$(FLOW_RUN) bcr_quad global_place
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets
+# ---------------------------------------------------------------------------
+# FLOORPLAN_LEVEL and FLOORPLAN_ODB pick the database; the plan is flow/<level>/plan.tcl.
+FLOORPLAN_LEVEL ?= bcr_quad
+FLOORPLAN_ODB ?= build/$(FLOORPLAN_LEVEL)/global_place.odb
+FLOORPLAN_CASES = build/check_floorplan
+
+.PHONY: check-floorplan check-floorplan-selftest
+check-floorplan:
+	LEVEL=$(FLOORPLAN_LEVEL) ODB=$(FLOORPLAN_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the good case must pass, and the bad one must fail on each of its faults
+check-floorplan-selftest:
+	mkdir -p $(FLOORPLAN_CASES)
+	CASE=good OUT=$(FLOORPLAN_CASES) openroad -exit -no_init tests/cases/floorplan/build_case.tcl > $(FLOORPLAN_CASES)/build_good.log
+	CASE=bad OUT=$(FLOORPLAN_CASES) openroad -exit -no_init tests/cases/floorplan/build_case.tcl > $(FLOORPLAN_CASES)/build_bad.log
+	LEVEL=bcr_quad ODB=$(FLOORPLAN_CASES)/bcr_quad_good.odb PLAN=tests/cases/floorplan/plan.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	! LEVEL=bcr_quad ODB=$(FLOORPLAN_CASES)/bcr_quad_bad.odb PLAN=tests/cases/floorplan/plan_bad.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_CASES)/bad.txt
+	cat $(FLOORPLAN_CASES)/bad.txt
+	grep -q "MISS macros: log_hi_odd is R0" $(FLOORPLAN_CASES)/bad.txt
+	grep -q "MISS pins: ts_edge_mask\[1\] is on the north edge" $(FLOORPLAN_CASES)/bad.txt
+	grep -q "MISS layers: rec_phase\[0\] has a pin on TopMetal2" $(FLOORPLAN_CASES)/bad.txt
+	grep -q "MISS layers: the plan routes signals on 'Metal2-TopMetal2'" $(FLOORPLAN_CASES)/bad.txt
+	@echo "check-floorplan-selftest: 2 passed, 0 failed"

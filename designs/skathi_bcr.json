@@ -1,0 +1,86 @@
+{
+  "top": "skathi_bcr",
+  "files": [
+    "rtl/bcr_pkg.sv",
+    "rtl/bcr_sync.sv",
+    "rtl/bcr_reset_sync.sv",
+    "rtl/bcr_clock_gate.sv",
+    "rtl/bcr_log_sram.sv",
+    "rtl/bcr_reg_node.sv",
+    "rtl/bcr_preamble.sv",
+    "rtl/bcr_phase_det.sv",
+    "rtl/bcr_loop.sv",
+    "rtl/bcr_stats.sv",
+    "rtl/bcr_lane.sv",
+    "rtl/bcr_log.sv",
+    "rtl/bcr_quad_regs.sv",
+    "rtl/bcr_quad.sv",
+    "rtl/bcr_window.sv",
+    "rtl/bcr_skew.sv",
+    "rtl/bcr_readout.sv",
+    "rtl/bcr_ring_serial.sv",
+    "rtl/bcr_ring_core.sv",
+    "rtl/bcr_ring.sv",
+    "rtl/bcr_top_regs.sv",
+    "rtl/skathi_bcr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "skathi_bcr_tb",
+    "files": [
+      "tb/bcr_model*.sv",
+      "tb/skathi_bcr_tb.sv"
+    ],
+    "inc": [],
+    "data": null,
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "bcr_quad"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/skathi_bcr/config.mk",
+    "sdc": [
+      "constraints/skathi_bcr.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,66 @@
+# bcr_quad: log SRAMs in two strips, the four lane bands between them
+
+set block [ord::get_db_block]
+set sram_master [[ord::get_db] findMaster $sram]
+set sram_w [um [$sram_master getWidth]]
+set sram_h [um [$sram_master getHeight]]
+
+# outline from the cell area at the target utilization, width set by the strips
+set core_w [snap [expr { 2 * $sram_w + $sram_gap }] 0.48]
+set macro_area [expr { 4 * $sram_w * $sram_h }]
+set core_h [expr { ($scan_area / $utilization + $macro_area) / $core_w }]
+# each lane band must hold its 72 west pin slots on every other Metal3 track
+set min_core_h [expr { 2 * ($sram_h + $sram_halo) + $lanes * (72 * 0.84 + 2.0) }]
+if { $core_h < $min_core_h } {
+  puts [format "core height %.1f um is below the strips and bands (%.1f um), raised" $core_h $min_core_h]
+  set core_h $min_core_h
+}
+set core_h [snap $core_h 3.78]
+set die_w [expr { $core_w + 2 * $margin_x }]
+set die_h [expr { $core_h + 2 * $margin_y }]
+puts [format "bcr_quad outline: %.2f x %.2f um (estimate %s x %s), aspect %.2f, core %.2f x %.2f um" \
+  $die_w $die_h {*}$outline_estimate [expr { $die_w / $die_h }] $core_w $core_h]
+puts [format "utilization: %.1f%% of the core less the macros" \
+  [expr { 100 * $scan_area / ($core_w * $core_h - $macro_area) }]]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $margin_x $margin_y [expr { $margin_x + $core_w }] [expr { $margin_y + $core_h }]]
+
+# lo SRAMs along the north edge, pins facing south
+set core_x0 $margin_x
+set core_x1 [expr { $margin_x + $core_w }]
+set core_y0 $margin_y
+set core_y1 [expr { $margin_y + $core_h }]
+set sram_places [list \
+  *lo_even* [list $core_x0 [expr { $core_y1 - $sram_h }]] R0 \
+  *lo_odd* [list [expr { $core_x1 - $sram_w }] [expr { $core_y1 - $sram_h }]] R0 \
+  *hi_even* [list $core_x0 $core_y0] MX \
+  *hi_odd* [list [expr { $core_x1 - $sram_w }] $core_y0] MX]
+
+# the hi SRAMs are flipped, so their pins face north
+foreach { pattern location orient } $sram_places {
+  set inst [only_instance $sram $pattern]
+  place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts "placed [$inst getName] at $location $orient"
+}
+
+# rows stop a halo short of every SRAM
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# no cells in the halos, nor in the slivers beside the strips
+foreach inst [instances_of $sram] {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr { max($core_x0, [um [$box xMin]] - $sram_halo) }] \
+    [expr { max($core_y0, [um [$box yMin]] - $sram_halo) }] \
+    [expr { min($core_x1, [um [$box xMax]] + $sram_halo) }] \
+    [expr { min($core_y1, [um [$box yMax]] + $sram_halo) }]]
+}
+
+# lane bands, lane 0 north
+set band_y1 [expr { $core_y1 - $sram_h - $sram_halo }]
+set band_y0 [expr { $core_y0 + $sram_h + $sram_halo }]
+set band_h [expr { ($band_y1 - $band_y0) / $lanes }]
+puts [format "lane bands: %.1f um each between y %.1f and %.1f" $band_h $band_y0 $band_y1]

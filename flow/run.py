@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+# Physical flow stages, each rerun only when the content of its inputs changed
+
+# A stage's stamp hashes its scripts, sources and settings together with the
+# stamp of the stage before it. File dates are not used, because every
+# session lays the checkout anew.
+
+import argparse
+import glob
+import hashlib
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW = os.path.join(ROOT, "flow")
+BUILD = os.path.join(ROOT, "build")
+KIT_DIR = os.path.join(BUILD, "kit", "ihp-sg13g2")
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+SCRIPTS = os.path.join(FLOW, "scripts")
+COMMON = [os.path.join(SCRIPTS, "common.tcl"), os.path.join(SCRIPTS, "checks.tcl")]
+
+
+def words(name, default):
+    value = os.environ.get(name, "")
+    return value.split() if value.strip() else default
+
+
+def rtl_files():
+    return sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
+
+
+def quad_settings():
+    return {
+        "verilog": words("QUAD_VERILOG", rtl_files()),
+        "sdc": os.environ.get("QUAD_SDC") or os.path.join(ROOT, "constraints", "bcr_quad.sdc"),
+    }
+
+
+def top_settings():
+    return {
+        "verilog": words("TOP_VERILOG", rtl_files()),
+        "sdc": os.environ.get("TOP_SDC") or os.path.join(ROOT, "constraints", "skathi_bcr.sdc"),
+    }
+
+
+def openroad_stage(level, script, design_scripts=()):
+    own = [os.path.join(FLOW, level, name) for name in design_scripts]
+    return {"kind": "openroad", "script": os.path.join(SCRIPTS, script),
+            "files": COMMON + [os.path.join(SCRIPTS, script), os.path.join(FLOW, level, "plan.tcl")] + own}
+
+
+def stages(level):
+    plan = [("synth", {"kind": "synth", "files": [os.path.join(FLOW, level, "config.mk")]}),
+            ("floorplan", openroad_stage(level, "floorplan.tcl", ["floorplan.tcl"])),
+            ("pins", openroad_stage(level, "pins.tcl", ["pins.tcl"])),
+            ("pdn", openroad_stage(level, "pdn.tcl", ["pdn.tcl"])),
+            ("global_place", openroad_stage(level, "global_place.tcl")),
+            ("detail_place", openroad_stage(level, "detail_place.tcl")),
+            ("report", openroad_stage(level, "report.tcl"))]
+    if level == "bcr_quad":
+        plan.append(("abstract", openroad_stage(level, "abstract.tcl")))
+    return plan
+
+
+def file_digest(path, digest):
+    digest.update(path.replace(ROOT, "").encode())
+    if not os.path.exists(path):
+        sys.exit(f"run: missing input {path}")
+    with open(path, "rb") as handle:
+        digest.update(handle.read())
+
+
+def stamp_of(level, name, stage, upstream, settings):
+    digest = hashlib.sha256()
+    digest.update(f"{level}/{name}/{upstream}".encode())
+    for path in stage["files"] + settings["verilog"] + [settings["sdc"]]:
+        file_digest(path, digest)
+    with open(os.path.join(KIT_DIR, "kit.stamp"), "rb") as handle:
+        digest.update(handle.read())
+    if level == "skathi_bcr" and name == "synth":
+        abstract = os.path.join(BUILD, "bcr_quad", "abstract.stamp")
+        if not os.path.exists(abstract):
+            sys.exit("run: bcr_quad has no abstract yet (make quad-abstract)")
+        with open(abstract) as handle:
+            digest.update(handle.read().encode())
+    return digest.hexdigest()
+
+
+def run_logged(command, log, env):
+    print(f"run: {' '.join(command)} > {os.path.relpath(log, ROOT)}", flush=True)
+    start = time.time()
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env, cwd=ROOT)
+    elapsed = time.time() - start
+    return result.returncode, elapsed
+
+
+def run_synth(level, settings, env):
+    work = os.path.join(BUILD, level, "orfs")
+    results = os.path.join(work, "results", "ihp-sg13g2", level, "base")
+    make = ["make", "-f", os.path.join(FLOW_HOME, "Makefile"),
+            f"DESIGN_CONFIG={os.path.join(FLOW, level, 'config.mk')}",
+            f"WORK_HOME={work}", f"KIT_DIR={KIT_DIR}", f"BUILD_DIR={BUILD}",
+            f"NUM_CORES={env['NUM_CORES']}"]
+    if level == "bcr_quad":
+        make += [f"QUAD_VERILOG={' '.join(settings['verilog'])}", f"QUAD_SDC={settings['sdc']}"]
+    else:
+        make += [f"TOP_VERILOG={' '.join(settings['verilog'])}", f"TOP_SDC={settings['sdc']}"]
+    log = os.path.join(BUILD, level, "synth.log")
+    code, elapsed = run_logged(make + ["clean_synth", "synth"], log, env)
+    if code == 0:
+        shutil.copy(os.path.join(results, "1_synth.odb"), os.path.join(BUILD, level, "synth.odb"))
+        shutil.copy(os.path.join(results, "1_2_yosys.v"), os.path.join(BUILD, level, "synth.v"))
+        shutil.copy(os.path.join(work, "reports", "ihp-sg13g2", level, "base", "synth_stat.txt"),
+                    os.path.join(BUILD, level, "synth_stat.txt"))
+    return code, elapsed
+
+
+def run_stage(level, name, stage, settings, env):
+    if stage["kind"] == "synth":
+        return run_synth(level, settings, env)
+    env = dict(env, STAGE=name, SDC_PATH=settings["sdc"])
+    log = os.path.join(BUILD, level, f"{name}.log")
+    return run_logged(["openroad", "-exit", "-no_init", "-threads", env["NUM_CORES"], stage["script"]], log, env)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["bcr_quad", "skathi_bcr"])
+    parser.add_argument("stage")
+    parser.add_argument("--force", action="store_true", help="rerun the named stage")
+    args = parser.parse_args()
+
+    if not os.path.exists(os.path.join(KIT_DIR, "kit.stamp")):
+        subprocess.run([os.path.join(FLOW, "setup_kit.sh")], check=True)
+
+    plan = stages(args.level)
+    names = [name for name, _ in plan]
+    if args.stage not in names:
+        sys.exit(f"run: {args.level} has no stage {args.stage} ({' '.join(names)})")
+    settings = quad_settings() if args.level == "bcr_quad" else top_settings()
+    level_dir = os.path.join(BUILD, args.level)
+    os.makedirs(level_dir, exist_ok=True)
+    env = dict(os.environ, LEVEL=args.level, FLOW_DIR=FLOW, BUILD_DIR=BUILD, LEVEL_DIR=level_dir,
+               KIT_DIR=KIT_DIR, NUM_CORES=os.environ.get("NUM_CORES", "4"), TMPDIR="/tmp",
+               QT_QPA_PLATFORM="offscreen")
+
+    upstream = ""
+    for name, stage in plan[:names.index(args.stage) + 1]:
+        stamp = stamp_of(args.level, name, stage, upstream, settings)
+        stamp_path = os.path.join(level_dir, f"{name}.stamp")
+        done = os.path.exists(stamp_path) and open(stamp_path).read() == stamp
+        if done and not (args.force and name == args.stage):
+            print(f"run: {args.level} {name} is up to date")
+        else:
+            if os.path.exists(stamp_path):
+                os.remove(stamp_path)
+            code, elapsed = run_stage(args.level, name, stage, settings, env)
+            print(f"run: {args.level} {name} {'failed' if code else 'done'} in {elapsed:.0f} s", flush=True)
+            if code:
+                sys.exit(code)
+            with open(stamp_path, "w") as handle:
+                handle.write(stamp)
+        upstream = stamp
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,22 @@
+# Sizes and margins of the skathi_bcr floorplan
+set outline_estimate { 3430 2140 }
+set channel 20.16
+set north_strip 400.0
+set partition_halo 1.0
+
+# die to core, as in the partition
+set margin_x 4.8
+set margin_y 3.78
+
+set signal_layers Metal2-TopMetal2
+
+# supply straps
+set top_strap_width 5.0
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+
+# placement
+set place_density 0.6
