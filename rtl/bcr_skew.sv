@@ -1,0 +1,150 @@
+// Cross-lane skew. The window flags are delayed to the cycle in which the
+// partitions show the recovered phase of the same word, and for every word in
+// a window each lane's phase difference to the reference lane updates its
+// minimum, maximum and sum. The snapshot takes the figures of an armed slot's
+// burst one edge after its last word has been added.
+module bcr_skew
+  import bcr_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   test_enable,
+
+  // window flags, in the word's own cycle
+  input  logic                                   win_active,
+  input  logic                                   win_start,
+  input  logic                                   win_end,
+  input  logic [SLOT_W-1:0]                      burst_slot,
+
+  // recovered phases, six cycles after the word
+  input  logic [LANES-1:0][REC_PHASE_W-1:0]      lane_phase,
+  input  logic [$clog2(LANES)-1:0]               reference_lane,
+
+  // snapshot control
+  input  logic [SLOT_W-1:0]                      snap_slot,
+  input  logic                                   snap_arm,
+  output logic                                   snap_armed,
+  output logic                                   snap_valid,
+  output logic [LANES-1:0][REC_PHASE_W-1:0]      snap_min,
+  output logic [LANES-1:0][REC_PHASE_W-1:0]      snap_max,
+  output logic [LANES-1:0][SKEW_SUM_W-1:0]       snap_sum
+);
+
+  // flags reach the phases after six stages, the snapshot decision after seven
+  localparam int PHASE_DELAY = 6;
+  localparam int DELAY = PHASE_DELAY + 1;
+
+  logic [DELAY-1:0]                    delay_active;
+  logic [DELAY-1:0]                    delay_start;
+  logic [DELAY-1:0]                    delay_end;
+  logic [SLOT_W-1:0]                   delay_slot [DELAY];
+
+  logic [REC_PHASE_W-1:0]              reference_phase;
+  logic [LANES-1:0][REC_PHASE_W-1:0]   skew;
+  logic [LANES-1:0][REC_PHASE_W-1:0]   skew_min;
+  logic [LANES-1:0][REC_PHASE_W-1:0]   skew_max;
+  logic [LANES-1:0][SKEW_SUM_W-1:0]    skew_sum;
+
+  logic                                accumulate;
+  logic                                snap_load;
+  logic                                accumulate_clk;
+  logic                                snap_clk;
+
+  // flag delay line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_active <= '0;
+      delay_start <= '0;
+      delay_end <= '0;
+    end else begin
+      delay_active <= {delay_active[DELAY-2:0], win_active};
+      delay_start <= {delay_start[DELAY-2:0], win_start};
+      delay_end <= {delay_end[DELAY-2:0], win_end};
+    end
+  end
+
+  // The slot is only looked at together with a delayed end flag.
+  always_ff @(posedge clk) begin
+    delay_slot[0] <= burst_slot;
+    for (int i = 1; i < DELAY; i++) begin
+      delay_slot[i] <= delay_slot[i-1];
+    end
+  end
+
+  // phase differences
+  assign reference_phase = lane_phase[reference_lane];
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      skew[n] = lane_phase[n] - reference_phase;
+    end
+  end
+
+  // burst figures, clocked only for words in a window
+  assign accumulate = delay_active[PHASE_DELAY-1];
+
+  bcr_clock_gate u_accumulate_gate (
+    .clk(clk),
+    .enable(accumulate),
+    .test_enable(test_enable),
+    .gated_clk(accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_min <= '0;
+      skew_max <= '0;
+      skew_sum <= '0;
+    end else begin
+      for (int n = 0; n < LANES; n++) begin
+        if (delay_start[PHASE_DELAY-1] || $signed(skew[n]) < $signed(skew_min[n])) begin
+          skew_min[n] <= skew[n];
+        end
+        if (delay_start[PHASE_DELAY-1] || $signed(skew[n]) > $signed(skew_max[n])) begin
+          skew_max[n] <= skew[n];
+        end
+        if (delay_start[PHASE_DELAY-1]) begin
+          skew_sum[n] <= SKEW_SUM_W'($signed(skew[n]));
+        end else begin
+          skew_sum[n] <= skew_sum[n] + SKEW_SUM_W'($signed(skew[n]));
+        end
+      end
+    end
+  end
+
+  // snapshot
+  assign snap_load = snap_armed && delay_end[DELAY-1] && delay_slot[DELAY-1] == snap_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_armed <= 1'b0;
+      snap_valid <= 1'b0;
+    end else if (snap_arm) begin
+      snap_armed <= 1'b1;
+      snap_valid <= 1'b0;
+    end else if (snap_load) begin
+      snap_armed <= 1'b0;
+      snap_valid <= 1'b1;
+    end
+  end
+
+  bcr_clock_gate u_snap_gate (
+    .clk(clk),
+    .enable(snap_load),
+    .test_enable(test_enable),
+    .gated_clk(snap_clk)
+  );
+
+  always_ff @(posedge snap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_min <= '0;
+      snap_max <= '0;
+      snap_sum <= '0;
+    end else begin
+      snap_min <= skew_min;
+      snap_max <= skew_max;
+      snap_sum <= skew_sum;
+    end
+  end
+
+endmodule
