@@ -93,3 +93,13 @@ check-floorplan-selftest:
 	grep -q "MISS layers: rec_phase\[0\] has a pin on TopMetal2" $(FLOORPLAN_CASES)/bad.txt
 	grep -q "MISS layers: the plan routes signals on 'Metal2-TopMetal2'" $(FLOORPLAN_CASES)/bad.txt
 	@echo "check-floorplan-selftest: 2 passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# Wire allowances of the partition budgets
+# ---------------------------------------------------------------------------
+.PHONY: wire-delays
+wire-delays:
+	LENGTH=1700 COUNT=2 LAYER=Metal3 CELL=sg13g2_buf_4 openroad -exit -no_init flow/scripts/wire_delay.tcl | grep RESULT
+	LENGTH=1700 COUNT=2 LAYER=Metal3 CELL=sg13g2_buf_8 openroad -exit -no_init flow/scripts/wire_delay.tcl | grep RESULT
+	LENGTH=840 COUNT=2 LAYER=Metal2 CELL=sg13g2_buf_4 openroad -exit -no_init flow/scripts/wire_delay.tcl | grep RESULT
+	LENGTH=100 COUNT=1 LAYER=Metal3 CELL=sg13g2_buf_4 openroad -exit -no_init flow/scripts/wire_delay.tcl | grep RESULT

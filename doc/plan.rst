@@ -223,3 +223,125 @@ as 2.0% inside the partition and 1.0% in the top's grid, because the drops add a
 top's grid is thick metal only.
 
 Routing layers: the partition uses Metal1 to TopMetal1, the top up to TopMetal2.
+
+Partition port budgets
+----------------------
+
+Each ``bcr_quad`` port budget is a share of one ``core_clk`` cycle on a path that
+crosses the partition edge. The cycle is 8.695 ns, and a setup uncertainty of
+0.3 ns leaves 8.395 ns to share. Like the block budgets, every partition budget counts
+from the mean clock arrival at the registers, so the top's clock tree must put the
+partitions' registers at the same mean latency as its own. The one partition
+constraint file serves all four copies, so each budget covers the worst copy.
+
+Wire allowances
+~~~~~~~~~~~~~~~
+
+The feedthroughs are measured as buffered straight lines at the slow corner
+(1.08 V, 125 C). We used the kit's wire resistance and capacitance per layer, a
+``sg13g2_buf_4`` driving the line and 10 fF at its end. The results come from an
+OpenROAD run of a buffer chain placed along the line (estimate_parasitics
+-placement, ``make wire-delays``):
+
+==============================  =====================  ==========  ==========
+Line                            Layer, buffers         Delay       Allowance
+==============================  =====================  ==========  ==========
+``thru_in`` to ``thru_out``,    Metal3, two buf_4      0.91 ns     1.5 ns
+1,700 um west to east           Metal3, two buf_8      0.63 ns
+``up_*`` to ``dn_*``,           Metal2, two buf_4      0.57 ns     1.0 ns
+840 um north to south
+Block pin to partition pin,     Metal3, one buf_4      0.17 ns     0.3 ns
+100 um at the top
+==============================  =====================  ==========  ==========
+
+The allowances are 65 to 75% above the buf_4 estimates. That margin is for detours
+around the SRAM strips, for vias and coupling, and for 288 bits routed side by side.
+The 20 um channel between two partitions is given 0.1 ns. A cascade register at
+the top, or inside a partition, must get its data to its pin within 2.5 ns of the
+clock (launch allowance). That covers clock-to-output, an output buffer and up to
+about 400 um of strip wiring.
+
+Timestamps and recovered timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst timestamp path ends in an east partition. The data arrive at the block
+pin 3.5 ns after the clock (block budget). They take 0.3 ns to reach the west
+partner's ``thru_in``, 1.5 ns through its feedthrough and 0.1 ns across the
+channel. The ``ts_*`` input budget is therefore 3.5 + 0.3 + 1.5 + 0.1 = 5.4 ns, and
+the partition keeps 8.395 - 5.4 = 2.995 ns for its input buffer, the wire to the
+port register and that register's setup.
+
+The worst recovered-timing path starts in a west partition. Its ``rec_*`` go
+across the channel (0.1 ns), through the east partner's feedthrough (1.5 ns) and to
+the block pin (0.3 ns), where the block budget asks for 4.0 ns to remain. The
+``rec_*`` output budget is therefore 4.0 + 0.3 + 1.5 + 0.1 = 5.9 ns, so the output
+register must drive its pin within 2.495 ns of the clock.
+
+The feedthrough itself is bounded by the budgets on both of its ends. ``thru_in``
+gets the true arrival at a west partition, 3.5 + 0.3 = 3.8 ns. ``thru_out`` gets the
+rest of the cycle less the 1.5 ns allowance, 8.395 - 3.8 - 1.5 = 3.095 ns. The
+same pair serves an east partition, whose feedthrough carries recovered timing. In
+that case the real arrival and requirement at the ends differ, but the top checks
+these paths against the partition's timing views, and the 1.5 ns used above is
+what the pair guarantees.
+
+Cascade
+~~~~~~~
+
+A register-to-register path between the top and a partition, or between a north
+and a south partition, is split at the pin. The launching side gets 2.5 ns (the
+launch allowance). For a south partition the channel adds 0.1 ns, so a registered
+cascade input is budgeted at 2.6 ns. A registered cascade output is budgeted at
+5.9 ns, so the partition launches within 2.495 ns and leaves the receiver
+5.9 ns. Between two partitions that gives 2.495 + 0.1 + 5.795 = 8.39 ns, within
+the cycle.
+
+Three groups pass through a north partition without a register, so their inputs
+must cover the feedthrough as well:
+
+- ``up_win_*`` reach a south partition through the north one's ``dn_win_*``. Its
+  input budget is 2.5 + 1.0 + 0.1 = 3.6 ns (top launch, feedthrough, channel).
+  ``dn_win_*`` get 8.395 - 3.6 - 1.0 = 3.795 ns, which bounds the feedthrough
+  to 1.0 ns.
+- ``dn_lane_phase`` comes from a south partition's registered ``up_lane_phase``
+  bits 43:0 (2.6 ns like any cascade input) and leaves as bits 87:44. Those
+  bits get 8.395 - 2.6 - 1.0 = 4.795 ns, and bits 43:0, the partition's own,
+  get the cascade output budget of 5.9 ns.
+- The scan chains follow the same pattern: ``up_scan_in`` as ``up_win_*``,
+  ``dn_scan_out`` as ``dn_win_*``, ``dn_scan_in`` as ``dn_lane_phase``, and
+  ``up_scan_out`` as ``up_lane_phase`` (bits 3:0 own, 7:4 passed on).
+
+The top's part of every cascade path is then its 2.5 ns launch allowance
+toward a partition, or the receiving time that the partition's output budget
+leaves it (5.9 ns, or 4.795 ns for the passed-on lane phases). ``up_position``
+is a strap and takes the cascade input budget.
+
+Budgets
+~~~~~~~
+
+Every delay is in ns from the mean clock arrival, with a minimum of 0.0 ns. The
+same values are used in scan shift, where the clock is 50 ns.
+
+=====================================================  ======  ======  ===========================================
+Ports                                                  Dir     Budget  Derivation
+=====================================================  ======  ======  ===========================================
+``ts_edge_mask``, ``ts_fine_time``                     in      5.4     3.5 block + 0.3 top + 1.5 feedthrough + 0.1 channel
+``thru_in``                                            in      3.8     3.5 block + 0.3 top
+``thru_out``                                           out     3.095   8.395 - 3.8 - 1.5 feedthrough
+``rec_*``                                              out     5.9     4.0 block + 0.3 top + 1.5 feedthrough + 0.1 channel
+``up_win_*``, ``up_scan_in``                           in      3.6     2.5 launch + 1.0 feedthrough + 0.1 channel
+``dn_win_*``, ``dn_scan_out``                          out     3.795   8.395 - 3.6 - 1.0 feedthrough
+``up_position``, ``up_reg_in_*``, ``up_rd_req``,       in      2.6     2.5 launch + 0.1 channel
+``up_rd_south``, ``up_rd_half``, ``up_rd_slot``,
+``dn_reg_in_*``, ``dn_rd_rvalid``, ``dn_rd_rdata``,
+``dn_lane_phase``, ``dn_scan_in``
+``up_reg_out_*``, ``up_rd_rvalid``, ``up_rd_rdata``,   out     5.9     8.395 - 2.495 launch
+``dn_reg_out_*``, ``dn_rd_req``, ``dn_rd_half``,
+``dn_rd_slot``, ``up_lane_phase[43:0]``,
+``up_scan_out[3:0]``
+``up_lane_phase[87:44]``, ``up_scan_out[7:4]``         out     4.795   8.395 - 2.6 - 1.0 feedthrough
+``rst_n``                                              in      8.0     ``set_max_delay``, asynchronous
+=====================================================  ======  ======  ===========================================
+
+Every port has a ``sg13g2_buf_4`` driver and a 10 fF load, as at the block.
+``scan_en`` and ``test_mode`` are held by case analysis in each mode.
