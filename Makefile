@@ -2,8 +2,9 @@
 
 .PHONY: help
 help:
-	@echo "flow: kit quad-synth quad-floorplan quad-pins quad-pdn quad-global-place quad-place quad-report quad-abstract"
-	@echo "      top-synth top-floorplan top-pins top-pdn top-global-place top-place top-report ci-flow"
+	@echo "flow: kit quad-synth quad-floorplan quad-pins quad-pdn quad-global-place quad-repair quad-place quad-report"
+	@echo "      quad-abstract top-synth top-floorplan top-pins top-pdn top-global-place top-repair top-place top-report"
+	@echo "      ci-flow"
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -24,7 +25,7 @@ kit-withdrawn:
 	flow/check_withdrawn.sh
 
 # bcr_quad partition
-QUAD_STAGES = synth floorplan pins pdn global-place place report abstract
+QUAD_STAGES = synth floorplan pins pdn global-place repair place report abstract
 
 .PHONY: $(addprefix quad-,$(QUAD_STAGES))
 quad-synth:
@@ -37,6 +38,8 @@ quad-pdn:
 	$(FLOW_RUN) bcr_quad pdn
 quad-global-place:
 	$(FLOW_RUN) bcr_quad global_place
+quad-repair:
+	$(FLOW_RUN) bcr_quad repair
 quad-place:
 	$(FLOW_RUN) bcr_quad detail_place
 quad-report:
@@ -45,7 +48,7 @@ quad-abstract:
 	$(FLOW_RUN) bcr_quad abstract
 
 # skathi_bcr top
-.PHONY: top-synth top-floorplan top-pins top-pdn top-global-place top-place top-report
+.PHONY: top-synth top-floorplan top-pins top-pdn top-global-place top-repair top-place top-report
 top-synth: quad-abstract
 	$(FLOW_RUN) skathi_bcr synth
 top-floorplan: quad-abstract
@@ -56,6 +59,8 @@ top-pdn: quad-abstract
 	$(FLOW_RUN) skathi_bcr pdn
 top-global-place: quad-abstract
 	$(FLOW_RUN) skathi_bcr global_place
+top-repair: quad-abstract
+	$(FLOW_RUN) skathi_bcr repair
 top-place: quad-abstract
 	$(FLOW_RUN) skathi_bcr detail_place
 top-report: quad-abstract
@@ -71,7 +76,7 @@ ci-flow:
 # ---------------------------------------------------------------------------
 # FLOORPLAN_LEVEL and FLOORPLAN_ODB pick the database; the plan is flow/<level>/plan.tcl.
 FLOORPLAN_LEVEL ?= bcr_quad
-FLOORPLAN_ODB ?= build/$(FLOORPLAN_LEVEL)/global_place.odb
+FLOORPLAN_ODB ?= build/$(FLOORPLAN_LEVEL)/detail_place.odb
 FLOORPLAN_CASES = build/check_floorplan
 
 .PHONY: check-floorplan check-floorplan-selftest

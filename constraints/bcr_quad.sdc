@@ -86,6 +86,10 @@ set cascade_in [get_ports {up_position up_reg_in_valid up_reg_in_data up_rd_req 
 set_input_delay {*}$core -min 0.0 $cascade_in
 set_input_delay {*}$core -max 2.6 $cascade_in
 
+# The top ties up_position to each partition's place, so its select of the
+# returned frame on up_reg_out_* never changes after reset.
+set_false_path -from [get_ports up_position] -to [get_ports {up_reg_out_valid up_reg_out_data}]
+
 # registered cascade outputs
 set cascade_out [get_ports {up_reg_out_valid up_reg_out_data up_rd_rvalid up_rd_rdata
                             dn_reg_out_valid dn_reg_out_data dn_rd_req dn_rd_half dn_rd_slot}]
@@ -105,6 +109,13 @@ set_output_delay {*}$core -min 0.0 [get_ports {up_scan_out dn_scan_out}]
 set_output_delay {*}$core -max 3.795 [get_ports dn_scan_out]
 set_output_delay {*}$core -max 5.9 [bus_bits up_scan_out 0 3]
 set_output_delay {*}$core -max 4.795 [bus_bits up_scan_out 4 7]
+
+# scan control from the tester
+# Sign-off holds both by case analysis. The flow's reading leaves them free,
+# so they get the top's budget plus its buffering, and the scan muxes, the
+# reset bypass and the clock gates' SCE pins are timed and repaired.
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 2.6 [get_ports {scan_en test_mode}]
 
 # reset
 # rst_n is asynchronous. It is released through the two-flop reset

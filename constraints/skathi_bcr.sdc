@@ -100,6 +100,13 @@ set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[19]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[19]}]
 
+# scan control from the tester
+# Sign-off holds both by case analysis. The flow's reading leaves them free,
+# so they are timed and repaired like any input. The partitions take them at
+# 2.6 ns, and the buffering to the farthest partition takes about 1 ns.
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 1.5 [get_ports {scan_en test_mode}]
+
 # core_clk and ring_clk crossings
 # Every path between the clocks goes through a two-flop bcr_sync (request,
 # acknowledge, reset flags) or is data held stable while the synchronized

@@ -58,6 +58,7 @@ def stages(level):
             ("pins", openroad_stage(level, "pins.tcl", ["pins.tcl"])),
             ("pdn", openroad_stage(level, "pdn.tcl", ["pdn.tcl"])),
             ("global_place", openroad_stage(level, "global_place.tcl")),
+            ("repair", openroad_stage(level, "repair.tcl")),
             ("detail_place", openroad_stage(level, "detail_place.tcl")),
             ("report", openroad_stage(level, "report.tcl"))]
     if level == "bcr_quad":

@@ -68,31 +68,34 @@ module bcr_quad_regs
   assign snap_write = reg_write && reg_index == SNAP;
   assign snapshot_load = burst_done && snap_armed && burst_slot == snap_slot;
 
+  // Every gate also opens while the reset is asserted, so a gated register
+  // sees a clock edge in reset. A reset held from power-up has no falling
+  // edge, and the register would otherwise keep its power-up value.
   // clock gates
   bcr_clock_gate u_preamble_gate (
     .clk(clk),
-    .enable(preamble_write),
+    .enable(preamble_write || !rst_n),
     .test_enable(test_enable),
     .gated_clk(preamble_gclk)
   );
 
   bcr_clock_gate u_loop_gate (
     .clk(clk),
-    .enable(loop_write),
+    .enable(loop_write || !rst_n),
     .test_enable(test_enable),
     .gated_clk(loop_gclk)
   );
 
   bcr_clock_gate u_snap_slot_gate (
     .clk(clk),
-    .enable(snap_write),
+    .enable(snap_write || !rst_n),
     .test_enable(test_enable),
     .gated_clk(snap_slot_gclk)
   );
 
   bcr_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(snapshot_load),
+    .enable(snapshot_load || !rst_n),
     .test_enable(test_enable),
     .gated_clk(snapshot_gclk)
   );

@@ -83,9 +83,12 @@ module bcr_skew
   // burst figures, clocked only for words in a window
   assign accumulate = delay_active[PHASE_DELAY-1];
 
+  // Every gate also opens while the reset is asserted, so a gated register
+  // sees a clock edge in reset. A reset held from power-up has no falling
+  // edge, and the register would otherwise keep its power-up value.
   bcr_clock_gate u_accumulate_gate (
     .clk(clk),
-    .enable(accumulate),
+    .enable(accumulate || !rst_n),
     .test_enable(test_enable),
     .gated_clk(accumulate_clk)
   );
@@ -130,7 +133,7 @@ module bcr_skew
 
   bcr_clock_gate u_snap_gate (
     .clk(clk),
-    .enable(snap_load),
+    .enable(snap_load || !rst_n),
     .test_enable(test_enable),
     .gated_clk(snap_clk)
   );

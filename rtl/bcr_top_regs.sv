@@ -77,10 +77,13 @@ module bcr_top_regs
     .reg_rdata(reg_rdata)
   );
 
+  // Every gate also opens while the reset is asserted, so a gated register
+  // sees a clock edge in reset. A reset held from power-up has no falling
+  // edge, and the register would otherwise keep its power-up value.
   // WINDOW_CTRL
   bcr_clock_gate u_window_ctrl_gate (
     .clk(clk),
-    .enable(reg_write && reg_index == INDEX_WINDOW_CTRL),
+    .enable((reg_write && reg_index == INDEX_WINDOW_CTRL) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(window_ctrl_clk)
   );
@@ -110,7 +113,7 @@ module bcr_top_regs
   // SKEW_CTRL
   bcr_clock_gate u_skew_ctrl_gate (
     .clk(clk),
-    .enable(reg_write && reg_index == INDEX_SKEW_CTRL),
+    .enable((reg_write && reg_index == INDEX_SKEW_CTRL) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(skew_ctrl_clk)
   );
@@ -126,7 +129,7 @@ module bcr_top_regs
   // SKEW_SNAP slot, armed and valid are kept by the skew unit
   bcr_clock_gate u_skew_snap_gate (
     .clk(clk),
-    .enable(reg_write && reg_index == INDEX_SKEW_SNAP),
+    .enable((reg_write && reg_index == INDEX_SKEW_SNAP) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(skew_snap_clk)
   );
@@ -144,7 +147,7 @@ module bcr_top_regs
   // READOUT_CTRL
   bcr_clock_gate u_readout_ctrl_gate (
     .clk(clk),
-    .enable(reg_write && reg_index == INDEX_READOUT_CTRL),
+    .enable((reg_write && reg_index == INDEX_READOUT_CTRL) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(readout_ctrl_clk)
   );
@@ -162,7 +165,7 @@ module bcr_top_regs
   // READOUT_COUNT
   bcr_clock_gate u_readout_count_gate (
     .clk(clk),
-    .enable(reg_write && reg_index == INDEX_READOUT_COUNT),
+    .enable((reg_write && reg_index == INDEX_READOUT_COUNT) || !rst_n),
     .test_enable(test_enable),
     .gated_clk(readout_count_clk)
   );

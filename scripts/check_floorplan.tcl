@@ -92,6 +92,11 @@ if { abs($aspect / $wanted - 1.0) > $aspect_tolerance } {
 } else {
   pass outline [format "%.0f x %.0f um, %.2f:1" $die_w $die_h $aspect]
 }
+incr checks
+set planned [plan_value aspect]
+if { $planned eq "" || abs($planned / $wanted - 1.0) > $aspect_tolerance } {
+  miss outline "the plan sets the aspect to '$planned', planned $wanted:1"
+}
 
 # instances by kind
 set macros {}

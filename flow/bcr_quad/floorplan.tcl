@@ -5,10 +5,12 @@ set sram_master [[ord::get_db] findMaster $sram]
 set sram_w [um [$sram_master getWidth]]
 set sram_h [um [$sram_master getHeight]]
 
-# outline from the cell area at the target utilization, width set by the strips
-set core_w [snap [expr { 2 * $sram_w + $sram_gap }] 0.48]
+# outline from the area after scan replacement at the target utilization and aspect
 set macro_area [expr { 4 * $sram_w * $sram_h }]
-set core_h [expr { ($scan_area / $utilization + $macro_area) / $core_w }]
+set core_area [expr { $scan_area / $utilization + $macro_area }]
+set skew [expr { 2 * ($aspect * $margin_y - $margin_x) }]
+set core_h [expr { (sqrt($skew * $skew + 4 * $aspect * $core_area) - $skew) / (2 * $aspect) }]
+
 # each lane band must hold its 72 west pin slots on every other Metal3 track
 set min_core_h [expr { 2 * ($sram_h + $sram_halo) + $lanes * (72 * 0.84 + 2.0) }]
 if { $core_h < $min_core_h } {
@@ -16,10 +18,23 @@ if { $core_h < $min_core_h } {
   set core_h $min_core_h
 }
 set core_h [snap $core_h 3.78]
+set core_w [snap [expr { $aspect * ($core_h + 2 * $margin_y) - 2 * $margin_x }] 0.48]
+set strips_w [expr { 2 * $sram_w + $sram_gap }]
+if { $core_w < $strips_w } {
+  puts [format "core width %.1f um is below the SRAM strips (%.1f um), raised" $core_w $strips_w]
+  set core_w [snap $strips_w 0.48]
+}
+
+# The width the strips leave goes to the west and east ends, where the
+# timestamp and recovered-timing registers and the feedthrough repeaters sit
+# beside their pins over the full height.
+set end_w [expr { floor(($core_w - $strips_w) / 2 / 0.48) * 0.48 }]
 set die_w [expr { $core_w + 2 * $margin_x }]
 set die_h [expr { $core_h + 2 * $margin_y }]
 puts [format "bcr_quad outline: %.2f x %.2f um (estimate %s x %s), aspect %.2f, core %.2f x %.2f um" \
   $die_w $die_h {*}$outline_estimate [expr { $die_w / $die_h }] $core_w $core_h]
+puts [format "SRAM strips %.2f um wide, %.2f um free at each end, %.2f um between the SRAMs" \
+  $strips_w $end_w [expr { $core_w - 2 * $sram_w - 2 * $end_w }]]
 puts [format "utilization: %.1f%% of the core less the macros" \
   [expr { 100 * $scan_area / ($core_w * $core_h - $macro_area) }]]
 
@@ -32,11 +47,13 @@ set core_x0 $margin_x
 set core_x1 [expr { $margin_x + $core_w }]
 set core_y0 $margin_y
 set core_y1 [expr { $margin_y + $core_h }]
+set west_x [expr { $core_x0 + $end_w }]
+set east_x [expr { $core_x1 - $end_w - $sram_w }]
 set sram_places [list \
-  *lo_even* [list $core_x0 [expr { $core_y1 - $sram_h }]] R0 \
-  *lo_odd* [list [expr { $core_x1 - $sram_w }] [expr { $core_y1 - $sram_h }]] R0 \
-  *hi_even* [list $core_x0 $core_y0] MX \
-  *hi_odd* [list [expr { $core_x1 - $sram_w }] $core_y0] MX]
+  *lo_even* [list $west_x [expr { $core_y1 - $sram_h }]] R0 \
+  *lo_odd* [list $east_x [expr { $core_y1 - $sram_h }]] R0 \
+  *hi_even* [list $west_x $core_y0] MX \
+  *hi_odd* [list $east_x $core_y0] MX]
 
 # the hi SRAMs are flipped, so their pins face north
 foreach { pattern location orient } $sram_places {
@@ -49,7 +66,7 @@ foreach { pattern location orient } $sram_places {
 # rows stop a halo short of every SRAM
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# no cells in the halos, nor in the slivers beside the strips
+# no cells in the halos
 foreach inst [instances_of $sram] {
   set box [$inst getBBox]
   create_blockage -region [list \

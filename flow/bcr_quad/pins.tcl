@@ -2,16 +2,15 @@
 # the cascade through the gaps between the SRAMs
 
 set sram_master [[ord::get_db] findMaster $sram]
-set sram_w [um [$sram_master getWidth]]
 set sram_h [um [$sram_master getHeight]]
 set core [$block getCoreArea]
-set core_x0 [um [$core xMin]]
-set core_x1 [um [$core xMax]]
 set core_y0 [um [$core yMin]]
 set core_y1 [um [$core yMax]]
 set band_y1 [expr { $core_y1 - $sram_h - $sram_halo }]
 set band_y0 [expr { $core_y0 + $sram_h + $sram_halo }]
 set band_h [expr { ($band_y1 - $band_y0) / $lanes }]
+set west_sram [[only_instance $sram *lo_even*] getBBox]
+set east_sram [[only_instance $sram *lo_odd*] getBBox]
 
 # bit i of the recovered timing, bundled per lane as in an east partition's thru_in
 proc rec_bit { i } {
@@ -95,8 +94,8 @@ foreach bit [concat [bus up_rd_slot 10] [bus up_rd_rdata 64]] {
   dict set twins $bit [string map { up_ dn_ } $bit]
 }
 
-set gap_x0 [expr { $core_x0 + $sram_w + 2.0 }]
-set gap_x1 [expr { $core_x1 - $sram_w - 2.0 }]
+set gap_x0 [expr { [um [$west_sram xMax]] + 2.0 }]
+set gap_x1 [expr { [um [$east_sram xMin]] - 2.0 }]
 set gap_pitch [expr { floor(($gap_x1 - $gap_x0) / [llength $gap_pins] / 0.48) * 0.48 }]
 if { $gap_pitch < 0.48 } {
   fail "[llength $gap_pins] pins do not fit the gap of [expr { $gap_x1 - $gap_x0 }] um"
@@ -117,7 +116,7 @@ puts [format "gap pins: %d at a pitch of %.2f um" [llength $gap_pins] $gap_pitch
 
 # lane phases on TopMetal1 over the east strip; the south neighbour's bits run
 # straight through beside the own ones
-set track [expr { int(ceil(($core_x1 - $sram_w + $sram_halo - 1.64) / 2.28)) }]
+set track [expr { int(ceil(([um [$east_sram xMin]] + $sram_halo - 1.64) / 2.28)) }]
 for { set i 0 } { $i < 44 } { incr i } {
   set x [expr { 1.64 + ($track + 4 * $i) * 2.28 }]
   put_pin "up_lane_phase\[$i\]" TopMetal1 $x $die_h

@@ -1,6 +1,7 @@
 # Sizes and margins of the bcr_quad floorplan
 set utilization 0.53
-set outline_estimate { 1680 840 }
+set aspect 2.0
+set outline_estimate { 1930 965 }
 set sram_gap 100.0
 set sram_halo 10.0
 set lanes 4

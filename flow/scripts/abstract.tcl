@@ -1,13 +1,24 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
-load_stage detail_place
+
+# The model would count the SDC's input driver into every arc, the clock's
+# too, and the top brings its own drivers, so the SDC is read without it.
+read_db $level_dir/detail_place.odb
+read_views
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell { args } {}
+read_constraints $::env(SDC_PATH)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
 
 set abstract_dir $level_dir/abstract
 file mkdir $abstract_dir
 write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 
-# The model would count the SDC's input driver into every arc, clock included,
-# and the top brings its own drivers.
-set_drive 0 [all_inputs]
+# The partition has no clock tree yet, so its registers are clocked ideally,
+# as the top's are, and the unbuffered clock net gets no wire.
+set_wire_rc -clock -resistance 0 -capacitance 0
 estimate_parasitics -placement
 write_timing_model -library_name ${level}_slow -cell_name $level $abstract_dir/${level}_slow.lib
 puts "abstract: $abstract_dir/$level.lef, $abstract_dir/${level}_slow.lib"

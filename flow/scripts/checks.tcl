@@ -35,6 +35,19 @@ proc read_constraints { path } {
   }
 }
 
+# the driver behind the port buffers and repeaters that repair adds
+proc source_driver { net } {
+  set driver [$net getFirstOutput]
+  while { $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    set input [[$driver getInst] findITerm A]
+    if { [$input getNet] eq "NULL" } {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
+  return $driver
+}
+
 # Three kinds are counted apart: the scan inputs of the replaced flops, open
 # until the chains are stitched, outputs that the RTL ties off until then, and
 # pins of hardened blocks whose timing model has no check or arc on them.
@@ -54,7 +67,7 @@ proc check_unconstrained { } {
     }
     set bterm [$block findBTerm $pin]
     if { $bterm ne "NULL" } {
-      set driver [[$bterm getNet] getFirstOutput]
+      set driver [source_driver [$bterm getNet]]
       if { $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
         incr tied_outputs
         continue

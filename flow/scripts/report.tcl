@@ -23,6 +23,12 @@ set tns [sta::total_negative_slack_cmd max]
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# the ten worst endpoints, one path each
+sta::redirect_file_begin $level_dir/worst_paths.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format summary -digits 3
+sta::redirect_file_end
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields { fanout cap slew } -digits 3
+
 # the functional mode holds the scan controls low, as sign-off does
 set_case_analysis 0 [get_ports { scan_en test_mode }]
 set func_wns [sta::worst_slack_cmd max]
@@ -47,5 +53,6 @@ close $summary
 check_unconstrained
 
 save_image -width 1200 $level_dir/placed.png
-puts "image $level_dir/placed.png"
+exec convert $level_dir/placed.png -resize 600x -colors 64 PNG8:$level_dir/placed_small.png
+puts "image $level_dir/placed.png, $level_dir/placed_small.png"
 report_stage_time

@@ -8,8 +8,16 @@ set quad_h [um [$quad_master getHeight]]
 
 # the same channel between the partitions as round them, where cells sit
 set core_w [expr { 2 * $quad_w + 3 * $channel }]
-set core_h [snap [expr { 2 * $quad_h + 3 * $channel + $north_strip }] 3.78]
 set die_w [expr { $core_w + 2 * $margin_x }]
+
+# the north strip takes the height that the aspect leaves, but at least the
+# top units' area at the strip's utilization
+set core_h [snap [expr { $die_w / $aspect - 2 * $margin_y }] 3.78]
+set min_strip [expr { $scan_area / $strip_utilization / $core_w }]
+if { $core_h - 2 * $quad_h - 3 * $channel < $min_strip } {
+  puts [format "north strip below %.1f um for the top units, raised" $min_strip]
+  set core_h [snap [expr { 2 * $quad_h + 3 * $channel + $min_strip }] 3.78]
+}
 set die_h [expr { $core_h + 2 * $margin_y }]
 puts [format "skathi_bcr outline: %.2f x %.2f um (estimate %s x %s), aspect %.2f, partition %.2f x %.2f um" \
   $die_w $die_h {*}$outline_estimate [expr { $die_w / $die_h }] $quad_w $quad_h]

@@ -1,7 +1,8 @@
 # Sizes and margins of the skathi_bcr floorplan
-set outline_estimate { 3430 2140 }
+set outline_estimate { 3926 2457 }
+set aspect 1.6
 set channel 20.16
-set north_strip 400.0
+set strip_utilization 0.5
 set partition_halo 1.0
 
 # die to core, as in the partition
