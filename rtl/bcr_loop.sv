@@ -30,6 +30,8 @@ module bcr_loop
   localparam int PERIOD_SUM_W = SCALED_W + 1;
   localparam int WARM_CYCLES = 5;
 
+  logic signed [SUM_W-1:0] tap_term [SLOTS];
+  logic signed [SUM_W-1:0] tap_pair [SLOTS/2];
   logic signed [SUM_W-1:0] tap_sum_next;
   logic [SLOTS-1:0] mask_s3;
   logic active_s3;
@@ -76,12 +78,15 @@ module bcr_loop
   logic [2:0] warm_count;
   logic [PHASE_W-1:0] rec_phase_full;
 
-  // loop sum
+  // loop sum, as a balanced tree of the eight slots with the unused taps at zero
   always_comb begin
-    tap_sum_next = '0;
-    for (int k = 0; k < LOOP_TAPS; k++) begin
-      tap_sum_next = tap_sum_next + (mask[k] ? SUM_W'(signed'(error[k])) : '0);
+    for (int k = 0; k < SLOTS; k++) begin
+      tap_term[k] = (k < LOOP_TAPS && mask[k]) ? SUM_W'(signed'(error[k])) : '0;
     end
+    for (int k = 0; k < SLOTS / 2; k++) begin
+      tap_pair[k] = tap_term[2*k] + tap_term[2*k+1];
+    end
+    tap_sum_next = (tap_pair[0] + tap_pair[1]) + (tap_pair[2] + tap_pair[3]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
