@@ -108,3 +108,53 @@ wire-delays:
 	LENGTH=1700 COUNT=2 LAYER=Metal3 CELL=sg13g2_buf_8 openroad -exit -no_init flow/scripts/wire_delay.tcl | grep RESULT
 	LENGTH=840 COUNT=2 LAYER=Metal2 CELL=sg13g2_buf_4 openroad -exit -no_init flow/scripts/wire_delay.tcl | grep RESULT
 	LENGTH=100 COUNT=1 LAYER=Metal3 CELL=sg13g2_buf_4 openroad -exit -no_init flow/scripts/wire_delay.tcl | grep RESULT
+
+# ---------------------------------------------------------------------------
+# Testbench
+# ---------------------------------------------------------------------------
+BENCH_RUNS = workload latency hazards relock frequency resets snapshots
+BENCH_DIR = build/bench
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/skathi_bcr.json'))['files']))")
+
+.PHONY: bench
+bench:
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style --top-module skathi_bcr_tb \
+	  -Mdir $(BENCH_DIR)/obj -o bench +define+FUNCTIONAL tb/sim_cells.sv \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(RTL_FILES) $(wildcard tb/bcr_model*.sv) tb/skathi_bcr_tb.sv $(wildcard tb/bcr_tb_*.sv) > $(BENCH_DIR)/build.log 2>&1
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/obj/bench +test=$$run +period_ns=8.695 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  if tail -n 5 $(BENCH_DIR)/$$run.log | grep -q "^BENCH PASS"; then passed=$$((passed+1)); echo "bench $$run: pass"; \
+	  else failed=$$((failed+1)); echo "bench $$run: FAIL"; grep -v "^-" $(BENCH_DIR)/$$run.log | tail -n 3; fi; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+CI_DIR = build/ci
+
+.PHONY: ci prefetch-proof
+prefetch-proof:
+	python3 tests/prefetch_schedule.py --bursts 6
+	! python3 tests/prefetch_schedule.py --bursts 6 --first-read 1
+
+ci:
+	mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	step() { name=$$1; shift; echo "== ci: $$name"; \
+	  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then passed=$$((passed+1)); echo "ci $$name: pass"; \
+	  else failed=$$((failed+1)); echo "ci $$name: FAIL"; tail -n 30 $(CI_DIR)/$$name.log; fi; }; \
+	step lock signoff lock; \
+	step function signoff run signoff/skathi_bcr.toml --only lock,design,bench,mutants --out build/signoff/ci_function; \
+	step prefetch-proof $(MAKE) prefetch-proof; \
+	step quad-place $(MAKE) quad-report; \
+	step floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=bcr_quad; \
+	step floorplan-selftest $(MAKE) check-floorplan-selftest; \
+	step early-quad signoff run signoff/bcr_quad.toml --early build/bcr_quad/detail_place.odb --out build/signoff/ci_early_quad; \
+	step top-synth $(MAKE) quad-abstract top-synth; \
+	step early-top signoff run signoff/skathi_bcr.toml --early build/skathi_bcr/synth.v --out build/signoff/ci_early_top; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0

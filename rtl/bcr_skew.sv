@@ -39,6 +39,7 @@ module bcr_skew
   logic [DELAY-1:0]                    delay_end;
   logic [SLOT_W-1:0]                   delay_slot [DELAY];
 
+  logic [LANES-1:0]                    reference_select;
   logic [REC_PHASE_W-1:0]              reference_phase;
   logic [LANES-1:0][REC_PHASE_W-1:0]   skew;
   logic [LANES-1:0][REC_PHASE_W-1:0]   skew_min;
@@ -71,8 +72,25 @@ module bcr_skew
     end
   end
 
+  // The reference lane is decoded into a register of its own, so the select
+  // is an AND-OR of one-hot lines instead of a sixteen-way mux tree on the
+  // critical path. The lane is programmed between bursts, so the extra cycle
+  // is never seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_select <= LANES'(1);
+    end else begin
+      reference_select <= LANES'(1) << reference_lane;
+    end
+  end
+
   // phase differences
-  assign reference_phase = lane_phase[reference_lane];
+  always_comb begin
+    reference_phase = '0;
+    for (int n = 0; n < LANES; n++) begin
+      reference_phase = reference_phase | (lane_phase[n] & {REC_PHASE_W{reference_select[n]}});
+    end
+  end
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup slack at the slow
+corner (1.08 V, 125 C) with estimated wires after placement, scan flops and clock
+gates in, 5% OCV and 300 ps uncertainty. Hold, overflow and DRC need a clock tree
+and routing, which no run has reached yet.
+
+=====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
+Run    Level       Stage reached     WNS (ns)     TNS (ns)    Hold      Overflow  DRC    Cell area um2   Record
+=====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
+K1     kit         synthesis         n/a          n/a         n/a       n/a       n/a    n/a             k1_withdrawn_macro.rst
+S1     both        synthesis         n/a          n/a         n/a       n/a       n/a    569,228 / 195k  s1_first_synthesis.rst
+P1     bcr_quad    detailed place    -7.496       -2,627.8    not run   not run   no     668,510         p1_first_placement.rst
+P1     skathi_bcr  detailed place    -9.152       not kept    not run   not run   no     245,989         p1_first_placement.rst
+P2     bcr_quad    detailed place    -0.279       -2.719      not run   not run   no     694,772         p2_repair_stage.rst
+P2     skathi_bcr  detailed place    -0.198       -4.297      not run   not run   no     274,896         p2_repair_stage.rst
+P3     bcr_quad    detailed place    -0.260       -2.688      not run   not run   no     694,224         p3_adder_tree.rst
+P3     skathi_bcr  detailed place    -0.083       -0.274      not run   not run   no     273,084         p3_adder_tree.rst
+B1     skathi_bcr  RTL bench         n/a          n/a         n/a       n/a       n/a    n/a             b1_bench.rst
+=====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

@@ -1,0 +1,73 @@
+# Skathi-BCR
+
+Skathi-BCR is a 16-lane burst-clock recovery and strobe-statistics engine for a
+memory-tester timing ASIC on IHP SG13G2 at 115 MHz. Every 8.695 ns it takes
+each lane's eight-slot edge mask and fine times from a time-to-digital front end,
+locks a PI loop and NCO per lane to the strobe of a 920 MT/s device, drives the
+recovered phase, period, edge mask and lock flags to the DQ capture block, and
+adds per-burst edge counts and offsets into a read-modify-write log of 1,024
+slots. The block is four hardened `bcr_quad` partitions (four lanes and a log on
+four 512x64 SRAMs each) and the top level `skathi_bcr`.
+
+![skathi_bcr after placement](doc/images/skathi_bcr_placed.png)
+
+The picture shows `skathi_bcr` after detailed placement (run P3 in runs/): the four
+partitions in the south, each with its two SRAM strips, and the top-level units in
+the north strip.
+
+**Status: not signed off.** The design is placed at both levels. Clock trees,
+routing, GDS and the full `signoff` runs are not done yet, and every open check is
+listed in signoff/pending.
+
+## Targets and results
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Throughput | 128 edges per cycle | 128.00 (bench `test=workload`) | B1 | see runs/ |
+| Log updates per burst | 1.0 | 1.000 | B1 | see runs/ |
+| Burst spacing | 2 cycles | 2 | B1 | see runs/ |
+| Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 | see runs/ |
+| Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 | see runs/ |
+| Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 | see runs/ |
+| Core clock, slow corner | 8.695 ns | placed WNS -0.260 ns (`bcr_quad`), -0.083 ns (`skathi_bcr`) | P3 | see runs/ |
+| Partition outline | about 2:1 at 53% | 1928.16 x 963.90 um, 2.00:1, 52.8% at floorplan | P3 | see runs/ |
+| Block outline | about 1.6:1 | 3926.40 x 2457.00 um, 1.60:1 | P3 | see runs/ |
+| Channels | at most 25 um | 20.16 um | P3 | see runs/ |
+| Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 | see runs/ |
+| Top size | 13,000 cells planned | 11,864 cells synthesized | S1 | see runs/ |
+| Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 | see runs/ |
+| Static IR drop | 3% per rail | not run | | |
+| Hold, fast corner | met | not run (no clock tree) | | |
+
+## Tools
+
+The project needs these tools, all installed on the build machine:
+
+- `signoff`, the machine's sign-off command. Only its verdict SIGNOFF PASS counts as
+  signed off.
+- OpenROAD-flow-scripts (synthesis) and OpenROAD (the project's own floorplan,
+  pin, power-grid, placement and repair stages), Yosys with `read_slang`.
+- Verilator (the testbench), Icarus Verilog, KLayout.
+- The ihp-sg13g2 PDK in `$PDK_ROOT`. `make kit` copies the platform to build/kit
+  without any view of the withdrawn `RM_IHPSG13_1P_1024x64_c2_bm_bist`.
+
+## Use
+
+`build/` holds every generated file and may be a link to a cache folder.
+
+| Command | Does |
+|---|---|
+| `make ci` | The test command: lock, design and bench checks with mutants, the prefetch proof, `bcr_quad` through global placement with the flow checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
+| `make bench` | Builds and runs every testbench run with Verilator |
+| `make quad-report`, `make top-report` | Synthesis, floorplan, pins, power grid, placement and repair of a level |
+| `make quad-abstract` | LEF and slow-corner Liberty of the placed partition, for the top |
+| `make kit-withdrawn` | Shows that an instance of the withdrawn macro fails synthesis |
+| `make wire-delays` | The buffered-wire estimates that the partition budgets rest on |
+
+## Documents
+
+- doc/plan.rst: the specification of the implementation, with the pipeline, the log
+  update and its proof, clocks, resets, floorplan and the partition budgets.
+- doc/interface.rst: ports, latencies and registers, complete enough to verify from.
+- doc/design_review.rst: the faults found in the plan and what covers them.
+- runs/: the table of runs and a record of each run that decided something.
