@@ -49,7 +49,13 @@
     "instance": "dut.u_quad_nw",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=hazards",
+      "+test=relock",
+      "+test=frequency",
+      "+test=resets",
+      "+test=snapshots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -59,7 +59,13 @@
     "data": null,
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=hazards",
+      "+test=relock",
+      "+test=frequency",
+      "+test=resets",
+      "+test=snapshots"
     ]
   },
   "spec": "doc/interface.rst",

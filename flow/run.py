@@ -62,7 +62,9 @@ def stages(level):
             ("detail_place", openroad_stage(level, "detail_place.tcl")),
             ("report", openroad_stage(level, "report.tcl"))]
     if level == "bcr_quad":
-        plan.append(("abstract", openroad_stage(level, "abstract.tcl")))
+        abstract = openroad_stage(level, "abstract.tcl")
+        abstract["files"].append(os.path.join(SCRIPTS, "abstract_lib.tcl"))
+        plan.append(("abstract", abstract))
     return plan
 
 

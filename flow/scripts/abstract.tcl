@@ -16,10 +16,10 @@ set abstract_dir $level_dir/abstract
 file mkdir $abstract_dir
 write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
 
-# The partition has no clock tree yet, so its registers are clocked ideally,
-# as the top's are, and the unbuffered clock net gets no wire.
-set_wire_rc -clock -resistance 0 -capacitance 0
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow -cell_name $level $abstract_dir/${level}_slow.lib
-puts "abstract: $abstract_dir/$level.lef, $abstract_dir/${level}_slow.lib"
+# one session for each corner's timing view
+foreach corner { slow typ fast } {
+  set ::env(ABSTRACT_CORNER) $corner
+  exec openroad -exit -no_init $flow_dir/scripts/abstract_lib.tcl >@ stdout 2>@ stderr
+}
+puts "abstract: $abstract_dir/$level.lef"
 report_stage_time
