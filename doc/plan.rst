@@ -168,6 +168,27 @@ ring alone               The ring side forgets its frame. The core side lets a c
                          until it has seen the request low.
 =======================  =========================================================
 
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The SRAM's clock-to-output is 6.4 to 6.7 ns at the slow corner, and its input hold
+there is 0.85 to 1.0 ns on ``A_ADDR`` and 1.0 to 1.1 ns on ``A_DIN`` at ordinary slews,
+up to 1.38 ns at the ends of the table. We therefore capture the read data in
+registers at each macro's pins and put the bank mux after them, and we feed the SRAM
+clock pins about 1.0 ns ahead of the logic:
+
+- read path: 8.695 - 0.3 (uncertainty) - 6.7 - about 0.3 (capture setup) leaves
+  1.4 ns for the wire to the capture register; the advance adds 1.0 ns to that;
+- input hold: a control register clocked 1.0 ns after the SRAM launches its data
+  about 1.4 ns after the SRAM edge, which covers the hold of 1.0 to 1.1 ns on
+  ``A_DIN`` and ``A_ADDR``; the table's end of 1.38 ns is met only with a hold buffer,
+  which is budgeted;
+- input setup: the address and data inputs have about 5 ns of margin, which pays for
+  the advance.
+
+``A_BM`` is tied high, because every write stores the whole record. The advance is
+built with the clock tree, which no run has reached yet.
+
 Modes, scan and clock gating
 ----------------------------
 
@@ -185,25 +206,63 @@ and snapshot registers, which are written rarely. Their test enable is ``scan_en
 Floorplan
 ---------
 
+Sizes
+~~~~~
+
+The first synthesis (runs, S1) sets the sizes. The partition came out at 42,990
+instances and 569,228 um2 of standard cells, 651,602 um2 after scan replacement,
+which is 2.5 times the 17,000 cells planned. The lane alone is about 6,300 cells,
+because it carries eight predictions, a relock correction on every slot and the
+statistics' alternating sums in a four-stage loop, and ``LOOP_TAPS`` between 4 and 8
+changes it by less than 1% (4 taps gave 6,333 cells, 8 taps 6,315). ``LOOP_TAPS``
+therefore stays at 8, and the planned size is corrected to the measured one. The top
+is 11,864 cells, within its plan.
+
 Partition
 ~~~~~~~~~
 
-The partition is about 2:1, long west to east. The two "lo" SRAMs sit side by side
-along the north edge in R0 with their pins facing south, and the two "hi" SRAMs along
-the south edge, flipped (MX), with their pins facing north. Each SRAM is 784.48 x
-191.34 um. A gap of about 100 um between the two macros of each strip carries the clock
-pin, the cascade and most ``up_*`` and ``dn_*`` pins. The band between the strips holds
-the four lane bands, local lane 0 at the north, each a west-to-east pipeline with its
-partner's feedthrough beside it. The log logic lies along each strip's pin edge.
+The partition is 1928.16 x 963.90 um (2.00:1). Its core less the four SRAMs holds the
+cells after scan replacement at 52.8%:
+
+- core area 1918.56 x 956.34 um = 1.835 mm2, SRAMs 4 x 150,102 um2 = 0.600 mm2;
+- free area 1.235 mm2, cells 0.652 mm2, so 52.8% at the floorplan and 56.2% after
+  placement and repair (run P3).
+
+The two "lo" SRAMs sit side by side along the north edge in R0 with their pins facing
+south, and the two "hi" SRAMs along the south edge, flipped (MX), with their pins
+facing north. Each SRAM is 784.48 x 191.34 um, and the two strips take 1,668.96 um of
+the width with a 100.96 um gap between the macros of a strip. The gap carries the
+clock pin, the cascade and most ``up_*`` and ``dn_*`` pins. The band between the strips
+holds the four lane bands, local lane 0 at the north, each a west-to-east pipeline. The
+log logic lies along each strip's pin edge.
+
+The 2:1 outline leaves 124.32 um at each end beside the strips. About 1,000
+timestamp, feedthrough and recovered-timing pins sit on the west and east edges, and
+the end margins give their port registers and the feedthrough repeaters room beside
+the pins over the full height. The middle gap only has to carry the 133 cascade pins,
+which fit at a 0.48 um pitch.
+
+==========  ===========================================================  ======
+Edge        Pins and layers                                              Count
+==========  ===========================================================  ======
+west        ``ts_*`` on Metal3, ``thru_in`` on Metal5 at the same heights   576
+east        ``thru_out`` on Metal3, ``rec_*`` on Metal5                     420
+north       133 in the gap on Metal2 and Metal4, ``up_lane_phase`` (88)    221
+            on TopMetal1 above the east strip
+south       ``dn_*`` at the positions and layers of their ``up_*``          162
+            partners
+==========  ===========================================================  ======
 
 Block
 ~~~~~
 
-The four partitions sit in a 2 x 2 array in the south part of the block, separated by
-20 um channels, with NW and NE on top. A strip along the north edge holds the top-level
-units near the north pins and the partitions' ``up_*`` pins. The clock, reset and test
-enables reach the south partitions along the channels. All other south-partition
-traffic uses the cascade through the north neighbour.
+The block is 3926.40 x 2457.00 um (1.60:1). The four partitions sit in a 2 x 2 array
+in the south part, separated by 20.16 um channels, with NW and NE on top. The north
+strip, 461.2 um high, holds the top-level units near the north pins and the
+partitions' ``up_*`` pins. Note that the top-level units need only about 120 um of
+it, so the strip is set by the 1.6:1 ratio rather than by the logic. The clock,
+reset and test enables reach the south partitions along the channels. All other
+south-partition traffic uses the cascade through the north neighbour.
 
 Every lane crosses exactly one partition besides its own, with no added cycle: the
 timestamps of an east lane cross its west partner's feedthrough, and the recovered
