@@ -698,7 +698,7 @@ arming a snapshot at the edge at which it loads     The figures load, and the sn
 ``READOUT_GO`` written at the edge at which the     Ignored, because the run is busy in the cycle
 last beat enters the buffer                         before.
 ``READOUT_COUNT`` above 1024                        That many records are read, wrapping over the slots.
-``log_data`` while ``log_valid`` is low             Zero.
+``log_data`` while ``log_valid`` is low             Not defined, and not to be used.
 a log record that was never written                 Undefined (the SRAM powers up unknown).
 the previous mask after a core reset                Zero, for the preamble history.
 the window generator after a core reset             No previous burst limits the next command.
