@@ -1,0 +1,1161 @@
+// Top-level testbench of skathi_bcr against the reference model bcr_model
+module skathi_bcr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bcr_pkg::*;
+
+  // ------------------------------------------------------------ ports
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic [127:0] ts_edge_mask;
+  logic [1023:0] ts_fine_time;
+  logic seq_valid;
+  logic [9:0] seq_slot;
+  logic [3:0] seq_length;
+  logic seq_first;
+  logic log_ready;
+  logic ring_in;
+  logic scan_en;
+  logic test_mode;
+  logic [19:0] scan_in;
+
+  logic [175:0] rec_phase, model_rec_phase;
+  logic [191:0] rec_period, model_rec_period;
+  logic [127:0] rec_edge_mask, model_rec_edge_mask;
+  logic [31:0] rec_lock, model_rec_lock;
+  logic [63:0] log_data, model_log_data;
+  logic log_valid, model_log_valid;
+  logic ring_out, model_ring_out;
+  logic [19:0] scan_out, model_scan_out;
+
+  skathi_bcr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ts_edge_mask(ts_edge_mask),
+    .ts_fine_time(ts_fine_time),
+    .rec_phase(rec_phase),
+    .rec_period(rec_period),
+    .rec_edge_mask(rec_edge_mask),
+    .rec_lock(rec_lock),
+    .seq_valid(seq_valid),
+    .seq_slot(seq_slot),
+    .seq_length(seq_length),
+    .seq_first(seq_first),
+    .log_data(log_data),
+    .log_valid(log_valid),
+    .log_ready(log_ready),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  bcr_model model (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ts_edge_mask(ts_edge_mask),
+    .ts_fine_time(ts_fine_time),
+    .rec_phase(model_rec_phase),
+    .rec_period(model_rec_period),
+    .rec_edge_mask(model_rec_edge_mask),
+    .rec_lock(model_rec_lock),
+    .seq_valid(seq_valid),
+    .seq_slot(seq_slot),
+    .seq_length(seq_length),
+    .seq_first(seq_first),
+    .log_data(model_log_data),
+    .log_valid(model_log_valid),
+    .log_ready(log_ready),
+    .ring_in(ring_in),
+    .ring_out(model_ring_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(model_scan_out)
+  );
+
+  // ------------------------------------------------------------ clocks
+  real period_ns;
+  string test_name;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 8.695;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ring_clk runs apart from clk, from an odd offset
+  initial begin
+    ring_clk = 1'b0;
+    #3.1;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  // ------------------------------------------------------------ common state
+  longint cyc;
+  bit judge;
+  bit judge_ring;
+  int unsigned rnd_state;
+
+  function automatic int unsigned rnd();
+    rnd_state ^= rnd_state << 13;
+    rnd_state ^= rnd_state >> 17;
+    rnd_state ^= rnd_state << 5;
+    return rnd_state;
+  endfunction
+
+  function automatic int sext(int value, int width);
+    int sign;
+    sign = 1 << (width - 1);
+    value = value & ((1 << width) - 1);
+    return (value ^ sign) - sign;
+  endfunction
+
+  function automatic int popcount8(logic [7:0] m);
+    int k, count;
+    count = 0;
+    for (k = 0; k < 8; k++) count += int'(m[k]);
+    return count;
+  endfunction
+
+  function automatic int lane_part(int n);
+    return 2 * (n / 8) + (n % 2);
+  endfunction
+
+  function automatic int part_lane(int p, int l);
+    return 8 * (p / 2) + 2 * l + (p % 2);
+  endfunction
+
+  bit failed;
+
+  task automatic fail(string message);
+    if (!failed) begin
+      $display("cycle %0d: %s", cyc, message);
+      $display("BENCH FAIL");
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------ core reset as seen from the pins
+  logic tb_sync1, tb_sync2;
+  int up_count;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tb_sync1 <= 1'b0;
+      tb_sync2 <= 1'b0;
+      up_count <= 0;
+    end else begin
+      tb_sync1 <= 1'b1;
+      tb_sync2 <= tb_sync1;
+      up_count <= tb_sync1 ? up_count + 1 : 0;
+    end
+  end
+
+  // ------------------------------------------------------------ windows predicted from the commands
+  typedef struct {
+    longint s;
+    longint e;
+    int slot;
+    bit first;
+    bit logged;
+  } burst_t;
+
+  burst_t bursts[$];
+  int tb_latency;
+  bit tb_enable;
+  longint last_s, last_e;
+  int taken_count, dropped_count;
+  longint taken_first_s, taken_last_e, max_spacing;
+
+  // expected log counts, applied at the write-back edge
+  int exp_count[4][1024][4];
+  logic [127:0] mask_hist[256];
+
+  function automatic int find_window(longint w);
+    foreach (bursts[i])
+      if (bursts[i].s <= w && w <= bursts[i].e) return i;
+    return -1;
+  endfunction
+
+  always @(negedge rst_n) begin
+    bursts.delete();
+    last_s = -100;
+    last_e = -100;
+  end
+
+  // ------------------------------------------------------------ traffic generator
+  longint gen_phase[16];
+  longint gen_period[16];
+  longint gen_ui[16];
+  int gen_jitter[16];
+  int gen_mode[16];
+  bit gen_always[16];
+  bit gen_fill;
+  longint bump_cycle;
+  int bump_u;
+  logic [15:0] sched[longint];
+
+  task automatic lane_setup(int n, int fine, longint period, int jitter, int mode);
+    gen_phase[n] = ((cyc + 1) <<< 18) + 128 * fine;
+    gen_period[n] = period;
+    gen_ui[n] = 0;
+    gen_jitter[n] = jitter;
+    gen_mode[n] = mode;
+  endtask
+
+  function automatic logic [7:0] pattern_mask(int slot, int index, int n);
+    int unsigned h;
+    h = (slot * 2654435761) ^ (index * 40503) ^ (n * 97) ^ 32'h5bd1e995;
+    h ^= h >> 15;
+    h *= 32'h2c1b3c6d;
+    h ^= h >> 12;
+    return 8'(h) | 8'h01;
+  endfunction
+
+  task automatic gen_word(longint c, output logic [127:0] mask, output logic [1023:0] fine);
+    longint lo, hi, t, tj, rel;
+    int n, k, i, index, slot;
+    bit win, present;
+    logic [7:0] pattern;
+    lo = c <<< 18;
+    hi = (c + 1) <<< 18;
+    i = find_window(c);
+    win = (i >= 0);
+    slot = win ? bursts[i].slot : 0;
+    index = win ? int'(c - bursts[i].s) : 0;
+    mask = '0;
+    for (n = 0; n < 16; n++) begin
+      for (k = 0; k < 8; k++) fine[64*n + 8*k +: 8] = gen_fill ? 8'(rnd()) : 8'd0;
+      t = gen_phase[n] + gen_ui[n] * gen_period[n];
+      while (t < hi) begin
+        if (t >= lo) begin
+          tj = t;
+          if (gen_jitter[n] > 0) tj = tj + 128 * (int'(rnd() % (2 * gen_jitter[n] + 1)) - gen_jitter[n]);
+          if (c == bump_cycle) tj = tj + 128 * bump_u;
+          if (tj < lo) tj = lo;
+          if (tj >= hi) tj = hi - 1;
+          rel = tj - lo;
+          k = int'(rel >>> 15);
+          pattern = pattern_mask(slot, index, n);
+          case (gen_mode[n])
+            0: present = 1'b1;
+            1: present = (rnd() & 1) != 0;
+            default: present = pattern[k];
+          endcase
+          if (!(win || gen_always[n])) present = 1'b0;
+          if (present && !mask[8*n + k]) begin
+            mask[8*n + k] = 1'b1;
+            fine[64*n + 8*k +: 8] = 8'(rel >>> 7);
+          end
+        end
+        gen_ui[n]++;
+        t = gen_phase[n] + gen_ui[n] * gen_period[n];
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------ input driver, at the falling edge
+  int ready_mode;
+  int ready_percent;
+
+  always @(negedge clk) begin
+    logic [127:0] mask;
+    logic [1023:0] fine;
+    logic [15:0] command;
+    gen_word(cyc, mask, fine);
+    ts_edge_mask <= mask;
+    ts_fine_time <= fine;
+    mask_hist[cyc & 255] = mask;
+    if (sched.exists(cyc)) begin
+      command = sched[cyc];
+      sched.delete(cyc);
+      seq_valid <= 1'b1;
+      seq_slot <= command[9:0];
+      seq_length <= command[13:10];
+      seq_first <= command[14];
+    end else begin
+      seq_valid <= 1'b0;
+    end
+    case (ready_mode)
+      0: log_ready <= 1'b1;
+      1: log_ready <= (rnd() % 100) < ready_percent;
+      default: ;
+    endcase
+  end
+
+  // ------------------------------------------------------------ window prediction and expected log, at the rising edge
+  always @(posedge clk) begin
+    longint s, e;
+    burst_t b;
+    int n, p, l, count;
+    if (seq_valid) begin
+      s = cyc + tb_latency;
+      e = s + longint'(seq_length);
+      if (tb_sync2 && tb_enable && s >= last_s + 2 && s > last_e) begin
+        b.s = s;
+        b.e = e;
+        b.slot = int'(seq_slot);
+        b.first = seq_first;
+        b.logged = 1'b0;
+        bursts.push_back(b);
+        if (taken_count > 0 && s - last_s > max_spacing) max_spacing = s - last_s;
+        if (taken_count == 0) taken_first_s = s;
+        taken_last_e = e;
+        taken_count++;
+        last_s = s;
+        last_e = e;
+      end else begin
+        dropped_count++;
+      end
+    end
+    // write-back at edge E+6
+    foreach (bursts[i]) begin
+      if (!bursts[i].logged && bursts[i].e + 6 == cyc + 1) begin
+        bursts[i].logged = 1'b1;
+        for (p = 0; p < 4; p++) begin
+          for (l = 0; l < 4; l++) begin
+            n = part_lane(p, l);
+            count = 0;
+            for (longint w = bursts[i].s; w <= bursts[i].e; w++) count += popcount8(mask_hist[w & 255][8*n +: 8]);
+            if (bursts[i].first) exp_count[p][bursts[i].slot][l] = count;
+            else exp_count[p][bursts[i].slot][l] = (exp_count[p][bursts[i].slot][l] + count) & 12'hFFF;
+          end
+        end
+      end
+    end
+    while (bursts.size() > 0 && bursts[0].e + 40 < cyc) void'(bursts.pop_front());
+    cyc <= cyc + 1;
+  end
+
+  // ------------------------------------------------------------ comparison with the model
+  function automatic string lane_note(logic [1023:0] a, logic [1023:0] b, int width);
+    for (int n = 0; n < 16; n++)
+      if ((a[width*n +: 32] & 32'((64'd1 << width) - 1)) != (b[width*n +: 32] & 32'((64'd1 << width) - 1))) return $sformatf(" (lane %0d)", n);
+    return "";
+  endfunction
+
+  task automatic mismatch(string port, logic [1023:0] expected, logic [1023:0] got, int width, int lanes);
+    if (!failed) begin
+      $display("MISMATCH cycle %0d port %s%s expected 0x%0h got 0x%0h", cyc, port,
+               (lanes > 0) ? lane_note(expected, got, width) : "", expected, got);
+      $display("BENCH FAIL");
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  always @(negedge clk) begin
+    if (judge) begin
+      if (rec_phase !== model_rec_phase) mismatch("rec_phase", 1024'(model_rec_phase), 1024'(rec_phase), 11, 1);
+      if (rec_period !== model_rec_period) mismatch("rec_period", 1024'(model_rec_period), 1024'(rec_period), 12, 1);
+      if (rec_edge_mask !== model_rec_edge_mask) mismatch("rec_edge_mask", 1024'(model_rec_edge_mask), 1024'(rec_edge_mask), 8, 1);
+      if (rec_lock !== model_rec_lock) mismatch("rec_lock", 1024'(model_rec_lock), 1024'(rec_lock), 2, 1);
+      if (log_valid !== model_log_valid) mismatch("log_valid", 1024'(model_log_valid), 1024'(log_valid), 1, 0);
+      if (model_log_valid && log_data !== model_log_data) mismatch("log_data", 1024'(model_log_data), 1024'(log_data), 64, 0);
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (judge_ring && ring_out !== model_ring_out) mismatch("ring_out", 1024'(model_ring_out), 1024'(ring_out), 1, 0);
+  end
+
+  // ------------------------------------------------------------ own checks on every cycle
+  logic [63:0] held_data;
+  bit held;
+
+  always @(negedge clk) begin
+    logic [127:0] mask;
+    bit win;
+    if (judge) begin
+      // rec_* carry word c-6, and are zero before the first word has gone through
+      if (!tb_sync2 || up_count <= 6) begin
+        if (rec_phase !== '0 || rec_period !== '0 || rec_edge_mask !== '0 || rec_lock !== '0)
+          fail($sformatf("rec_* not zero %0d cycles after reset", up_count));
+      end else begin
+        mask = mask_hist[(cyc - 6) & 255];
+        win = find_window(cyc - 6) >= 0;
+        if (rec_edge_mask !== mask)
+          fail($sformatf("rec_edge_mask 0x%0h is not the mask of word %0d (0x%0h)", rec_edge_mask, cyc - 6, mask));
+        for (int n = 0; n < 16; n++)
+          if (rec_lock[2*n] !== win) fail($sformatf("lane %0d window flag %0b for word %0d, expected %0b", n, rec_lock[2*n], cyc - 6, win));
+      end
+      // a beat holds until taken
+      if (held && rst_n && log_valid !== 1'b1) fail("log_valid fell before the beat was taken");
+      if (held && rst_n && log_data !== held_data) fail("log_data changed while log_valid was waiting for log_ready");
+    end
+  end
+
+  // beats taken from the readout port
+  logic [63:0] beats[$];
+
+  always @(posedge clk) begin
+    held <= log_valid && !log_ready && judge && rst_n;
+    held_data <= log_data;
+    if (judge && log_valid === 1'b1 && log_ready) beats.push_back(log_data);
+  end
+
+  // ------------------------------------------------------------ ring master
+  bit ring_abort;
+  int last_delay;
+
+  task automatic ring_access(input int op, input int hop, input int node, input int index, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output bit ack, output bit returned);
+    logic [51:0] frame, back;
+    int waited, bit_index;
+    frame = '0;
+    frame[5:0] = 6'(hop);
+    frame[7:6] = 2'(op);
+    frame[18:8] = {3'(node), 8'(index)};
+    frame[50:19] = wdata;
+    @(negedge ring_clk);
+    ring_in = 1'b1;
+    for (bit_index = 0; bit_index < 52; bit_index++) begin
+      @(negedge ring_clk);
+      ring_in = frame[bit_index];
+    end
+    @(negedge ring_clk);
+    ring_in = 1'b0;
+    returned = 1'b0;
+    ack = 1'b0;
+    rdata = '0;
+    waited = 53;
+    while (!returned && waited < 2000 && !ring_abort) begin
+      if (ring_out === 1'b1) returned = 1'b1;
+      else begin
+        @(negedge ring_clk);
+        waited++;
+      end
+    end
+    last_delay = waited;
+    if (!returned) return;
+    for (bit_index = 0; bit_index < 52; bit_index++) begin
+      @(negedge ring_clk);
+      back[bit_index] = ring_out;
+    end
+    ack = back[51];
+    rdata = back[50:19];
+    if (back[5:0] !== 6'(hop - 1)) fail($sformatf("ring frame came back with hop %0d, expected %0d", back[5:0], 6'(hop - 1)));
+    if (back[18:6] !== frame[18:6]) fail("ring frame came back with another op or addr");
+    if ((op != 1 || !ack) && back[50:19] !== wdata) fail("ring frame came back with other data");
+  endtask
+
+  task automatic ring_write(int node, int index, logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit ack, returned;
+    ring_access(2, 0, node, index, wdata, rdata, ack, returned);
+    if (!returned || !ack) fail($sformatf("ring write node %0d index 0x%0h not acknowledged", node, index));
+  endtask
+
+  task automatic ring_read(int node, int index, output logic [31:0] rdata);
+    bit ack, returned;
+    ring_access(1, 0, node, index, 32'd0, rdata, ack, returned);
+    if (!returned || !ack) fail($sformatf("ring read node %0d index 0x%0h not acknowledged", node, index));
+  endtask
+
+  task automatic ring_expect(int node, int index, logic [31:0] expected, string what);
+    logic [31:0] rdata;
+    ring_read(node, index, rdata);
+    if (rdata !== expected) fail($sformatf("%s: node %0d index 0x%0h read 0x%0h, expected 0x%0h", what, node, index, rdata, expected));
+  endtask
+
+  // ------------------------------------------------------------ scheduling helpers
+  longint plan_s, plan_e;
+  bit side_done;
+  bit traffic_stop;
+
+  // returns in cycle c, at its falling edge unless already there
+  task automatic wait_cycle(longint c);
+    while (cyc < c) @(negedge clk);
+  endtask
+
+  task automatic plan(int slot, int len, bit first, int spacing);
+    longint s, c;
+    s = plan_s + spacing;
+    if (s <= plan_e) s = plan_e + 1;
+    if (s < cyc + tb_latency + 3) s = cyc + tb_latency + 3;
+    c = s - tb_latency;
+    if (sched.exists(c)) fail("two commands planned in one cycle");
+    sched[c] = {1'b0, first, 4'(len - 1), 10'(slot)};
+    plan_s = s;
+    plan_e = s + len - 1;
+  endtask
+
+  task automatic plan_idle(int cycles);
+    plan_s = plan_s + cycles;
+    plan_e = plan_e + cycles;
+  endtask
+
+  task automatic finish_plan();
+    wait_cycle(plan_e + 12);
+  endtask
+
+  // ------------------------------------------------------------ log readout
+  int readout_count_reg;
+
+  task automatic readout(int part, int start, int count, bit check, output logic [127:0] records[$]);
+    longint limit;
+    logic [127:0] record;
+    beats.delete();
+    records.delete();
+    ring_write(0, 5, {6'd0, 10'(start), 14'd0, 2'(part)});
+    if (count != readout_count_reg) begin
+      ring_write(0, 6, 32'(count));
+      readout_count_reg = count;
+    end
+    ring_write(0, 7, 32'd1);
+    limit = cyc + 40 * count + 400;
+    while (beats.size() < 2 * count) begin
+      if (cyc > limit) fail($sformatf("readout of %0d records gave %0d beats", count, beats.size()));
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    if (beats.size() != 2 * count) fail($sformatf("readout of %0d records gave %0d beats", count, beats.size()));
+    for (int r = 0; r < count; r++) begin
+      record = {beats[2*r + 1], beats[2*r]};
+      records.push_back(record);
+      if (check) begin
+        for (int l = 0; l < 4; l++) begin
+          if (int'(record[32*l +: 12]) != exp_count[part][(start + r) & 1023][l])
+            fail($sformatf("partition %0d slot %0d lane %0d log count %0d, expected %0d", part, (start + r) & 1023, l,
+                           record[32*l +: 12], exp_count[part][(start + r) & 1023][l]));
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------ reset and start
+  task automatic start_run();
+    ring_in = 1'b0;
+    seq_valid = 1'b0;
+    seq_slot = '0;
+    seq_length = '0;
+    seq_first = 1'b0;
+    log_ready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    ts_edge_mask = '0;
+    ts_fine_time = '0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    judge = 1'b1;
+    @(posedge ring_clk);
+    #1;
+    judge_ring = 1'b1;
+    repeat (4) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    wait (tb_sync2 === 1'b1);
+    repeat (3) @(posedge ring_clk);
+    @(posedge clk);
+  endtask
+
+  task automatic pass_run();
+    if (failed) return;
+    $display("FIGURE cycles %0d", cyc);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // The reset gains (kp 4, ki 7) do not hold a lane that never relocks, so
+  // runs that track over many words use kp 6 and ki 12.
+  localparam logic [31:0] LOOP_TRACKING = 32'h0000_40C6;
+
+  task automatic set_loop(logic [31:0] value);
+    for (int node = 1; node <= 4; node++) ring_write(node, 2, value);
+  endtask
+
+  task automatic all_lanes(int fine_base, int fine_step, longint period, int jitter, int mode);
+    for (int n = 0; n < 16; n++) lane_setup(n, fine_base + fine_step * n, period, jitter, mode);
+  endtask
+
+  // ------------------------------------------------------------ run: workload
+  task automatic run_workload();
+    localparam int LOOP_SLOTS = 32;
+    localparam int LOOPS = 6;
+    logic [127:0] records[$];
+    longint edges;
+    real updates;
+    int bursts_driven;
+    all_lanes(40, 11, 32768, 5, 0);
+    side_done = 1'b0;
+    fork
+      begin
+        ring_write(0, 6, 32'(LOOP_SLOTS));
+        readout_count_reg = LOOP_SLOTS;
+        side_done = 1'b1;
+      end
+    join_none
+    for (int loop = 0; loop < LOOPS; loop++)
+      for (int slot = 0; slot < LOOP_SLOTS; slot++) plan(slot, 2, loop == 0, 2);
+    bursts_driven = LOOP_SLOTS * LOOPS;
+    finish_plan();
+    wait (side_done);
+    ready_mode = 1;
+    ready_percent = 85;
+    edges = 0;
+    updates = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      readout(p, 0, LOOP_SLOTS, 1'b1, records);
+      foreach (records[r])
+        for (int l = 0; l < 4; l++) begin
+          edges += records[r][32*l +: 12];
+          updates += real'(records[r][32*l +: 12]) / 16.0;
+        end
+    end
+    updates = updates / 16.0;
+    if (taken_count != bursts_driven || dropped_count != 0) fail("workload commands were dropped");
+    ring_expect(0, 2, 32'd0, "no command dropped");
+    $display("FIGURE edges_per_cycle %0.2f", real'(edges) / real'(taken_last_e - taken_first_s + 1));
+    $display("FIGURE log_updates_per_burst %0.3f", updates / real'(bursts_driven));
+    $display("FIGURE burst_spacing_cycles %0d", max_spacing);
+    if (real'(edges) / real'(taken_last_e - taken_first_s + 1) < 128.0) fail("fewer than 128 edges per cycle");
+  endtask
+
+  // ------------------------------------------------------------ run: latency
+  task automatic run_latency();
+    int base[16];
+    longint s0, w;
+    logic [127:0] records[$];
+    logic [31:0] expected_beat[$];
+    int probe_slot[6] = '{202, 202, 203, 203, 204, 204};
+    int probe_shift[6] = '{-1, 0, 1, -2, 0, -1};
+    logic [31:0] rdata;
+    bit ack, returned;
+
+    // timestamp to rec_* and to the NCO update: every edge of word w comes
+    // 10 u late, so |S| = 80 exceeds lock_tol and the lock flag falls with
+    // the NCO update of word w alone
+    for (int n = 0; n < 16; n++) base[n] = 64 + 8 * n;
+    all_lanes(64, 8, 32768, 0, 0);
+    plan(5, 16, 1'b1, 2);
+    s0 = plan_s;
+    w = s0 + 6;
+    bump_cycle = w;
+    bump_u = 10;
+    wait_cycle(w + 5);
+    for (int n = 0; n < 16; n++)
+      if (int'(rec_phase[11*n +: 11]) != base[n] || rec_period[12*n +: 12] != 12'h800 || rec_lock[2*n +: 2] != 2'b11)
+        fail($sformatf("latency: lane %0d moved before word %0d came out", n, w));
+    wait_cycle(w + 6);
+    for (int n = 0; n < 16; n++)
+      if (int'(rec_phase[11*n +: 11]) == base[n] || rec_lock[2*n +: 2] != 2'b01)
+        fail($sformatf("latency: lane %0d shows no NCO update of word %0d at its rec_* (phase %0d, lock %b)", n, w, rec_phase[11*n +: 11], rec_lock[2*n +: 2]));
+    wait_cycle(w + 7);
+    for (int n = 0; n < 16; n++)
+      if (rec_lock[2*n +: 2] != 2'b11)
+        fail($sformatf("latency: lane %0d word %0d was not predicted from the old phase", n, w + 1));
+    finish_plan();
+    bump_cycle = -1;
+
+    // burst end to write-back, by reads timed around the write
+    plan_idle(10);
+    for (int slot = 200; slot < 208; slot++) plan(slot, 1, 1'b1, 2);
+    finish_plan();
+    ready_mode = 2;
+    log_ready = 1'b0;
+    beats.delete();
+    ring_write(0, 5, {6'd0, 10'd200, 14'd0, 2'd0});
+    ring_write(0, 6, 32'd8);
+    readout_count_reg = 8;
+    ring_write(0, 7, 32'd1);
+    wait (log_valid === 1'b1);
+    repeat (40) @(posedge clk);
+    for (int i = 0; i < 6; i++) begin
+      longint c, e, t;
+      int half;
+      c = cyc + 4;
+      half = i % 2;
+      plan_s = c + tb_latency - 2;
+      plan_e = plan_s;
+      plan(probe_slot[i], 1, 1'b0, 2);
+      e = plan_s;
+      // the beat leaves at edge t+1, the read loads at t+2 and is served at t+4
+      t = e + 2 + probe_shift[i];
+      for (int l = 0; l < 2; l++)
+        expected_beat.push_back(32'(exp_count[0][probe_slot[i]][2*half + l] + ((probe_shift[i] >= 0) ? 8 : 0)));
+      wait_cycle(t);
+      log_ready = 1'b1;
+      wait_cycle(t + 1);
+      log_ready = 1'b0;
+      wait_cycle(e + 20);
+    end
+    ready_mode = 0;
+    while (beats.size() < 16) @(posedge clk);
+    for (int i = 0; i < 6; i++) begin
+      logic [63:0] beat;
+      beat = beats[4 + i];
+      for (int l = 0; l < 2; l++)
+        if (32'(beat[32*l +: 12]) != expected_beat[2*i + l])
+          fail($sformatf("write-back: slot %0d half %0d read at E+%0d shows count %0d, expected %0d",
+                         probe_slot[i], i % 2, 6 + probe_shift[i], beat[32*l +: 12], expected_beat[2*i + l]));
+    end
+
+    // read latency from WINDOW_CTRL, low values act as 6
+    ring_write(0, 1, 32'h103);
+    ring_expect(0, 1, 32'h106, "read_latency below 6");
+    tb_latency = 6;
+    plan(20, 2, 1'b1, 4);
+    plan(21, 1, 1'b1, 2);
+    finish_plan();
+    ring_write(0, 1, 32'h11F);
+    tb_latency = 31;
+    plan(22, 3, 1'b1, 4);
+    plan(23, 1, 1'b1, 3);
+    finish_plan();
+    ring_write(0, 1, 32'h01F);
+    tb_enable = 1'b0;
+    plan(24, 1, 1'b1, 4);
+    finish_plan();
+    ring_expect(0, 2, 32'd1, "dropped command flag");
+    ring_write(0, 2, 32'd1);
+    ring_expect(0, 2, 32'd0, "dropped command flag cleared");
+    ring_write(0, 1, 32'h108);
+    tb_latency = 8;
+    tb_enable = 1'b1;
+
+    // commands too close to the last burst are dropped
+    dropped_count = 0;
+    plan(25, 1, 1'b1, 4);
+    sched[plan_s + 1 - tb_latency] = {1'b0, 1'b1, 4'd0, 10'd26};
+    plan(27, 3, 1'b1, 3);
+    sched[plan_e - tb_latency] = {1'b0, 1'b1, 4'd0, 10'd28};
+    plan(29, 1, 1'b1, 4);
+    finish_plan();
+    if (dropped_count != 2) fail($sformatf("spacing rule: %0d commands dropped, expected 2", dropped_count));
+    ring_expect(0, 2, 32'd1, "dropped command flag after close commands");
+    ring_write(0, 2, 32'd1);
+
+    // identity, a missing node, an unused index and a frame passed through
+    ring_expect(0, 0, 32'h42435201, "top ID");
+    for (int node = 1; node <= 4; node++) ring_expect(node, 0, {24'h424351, 6'd0, 2'(node - 1)}, "partition ID");
+    ring_expect(6, 0, 32'd0, "missing node");
+    ring_expect(0, 'h09, 32'd0, "unused index");
+    ring_access(1, 2, 0, 0, 32'hA5A5_0000, rdata, ack, returned);
+    if (!returned || ack || last_delay != 54) fail($sformatf("passed frame: back %0b ack %0b after %0d ring cycles", returned, ack, last_delay));
+  endtask
+
+  // ------------------------------------------------------------ run: log hazards
+  task automatic run_hazards();
+    logic [127:0] records[$];
+    for (int n = 0; n < 16; n++) begin
+      lane_setup(n, 40 + (rnd() % 170), 32768, 4, 1);
+      gen_always[n] = (n >= 12);
+    end
+    gen_fill = 1'b1;
+
+    // first loop of every slot used
+    for (int slot = 20; slot < 96; slot++) plan(slot, 1 + (slot % 2), 1'b1, 2);
+    plan_idle(12);
+
+    // one-word bursts on one bank at every spacing
+    for (int spacing = 2; spacing <= 10; spacing++) plan(20 + 2 * (spacing - 2), 1, 1'b0, spacing);
+    for (int spacing = 2; spacing <= 10; spacing++) plan(20 + 2 * (spacing - 2), 1, 1'b0, spacing);
+    plan_idle(12);
+
+    // two updates of the same slot at every distance
+    for (int distance = 2; distance <= 10; distance++) begin
+      plan(40, 1, 1'b0, 12);
+      plan(40, 1, 1'b0, distance);
+    end
+    for (int distance = 2; distance <= 10; distance++) begin
+      plan(41, 2, 1'b0, 12);
+      plan(41, 2, 1'b0, distance);
+    end
+    for (int distance = 2; distance <= 10; distance++) begin
+      plan(42, 1, 1'b0, 12);
+      plan(44, 1, 1'b0, 2);
+      plan(42, 1, 1'b0, distance);
+    end
+    plan_idle(12);
+
+    // loops of one to three slots, bursts of one and two words
+    for (int len = 1; len <= 2; len++) begin
+      for (int loop_length = 1; loop_length <= 3; loop_length++) begin
+        for (int loop = 0; loop < 6; loop++)
+          for (int i = 0; i < loop_length; i++) plan(50 + 4 * loop_length + i + 16 * (len - 1), len, 1'b0, 2);
+        plan_idle(4);
+        for (int loop = 0; loop < 6; loop++)
+          for (int i = 0; i < loop_length; i++) plan(80 + 2 * i + 6 * (len - 1), len, 1'b0, 2);
+        plan_idle(4);
+      end
+    end
+
+    // pattern change at loop lengths 1 and 3
+    for (int len = 1; len <= 2; len++) begin
+      for (int loop = 0; loop < 6; loop++) plan(90 + len, len, loop == 3, 2);
+      for (int loop = 0; loop < 6; loop++)
+        for (int i = 0; i < 3; i++) plan(93 + i, len, loop == 2 + i, 2);
+    end
+    finish_plan();
+
+    readout(0, 20, 76, 1'b1, records);
+    readout(3, 38, 10, 1'b1, records);
+  endtask
+
+  // ------------------------------------------------------------ run: relock
+  task automatic run_relock();
+    logic [127:0] records[$];
+    int fine[16], step[16];
+    int phase_now[16];
+
+    for (int n = 0; n < 16; n++) begin
+      fine[n] = 30 + 12 * n;
+      step[n] = (n % 2) ? -29 : 37;
+      phase_now[n] = fine[n];
+    end
+    all_lanes(30, 12, 32768, 0, 0);
+    ring_write(1, 4, 32'h0001_0000 | 32'd308);
+    ring_write(4, 4, 32'h0001_0000 | 32'd313);
+
+    // phase steps across read gaps
+    for (int part = 0; part < 3; part++) begin
+      for (int i = 0; i < 6; i++) begin
+        longint s;
+        plan(300 + 6 * part + i, (part == 0) ? 1 : 2, 1'b1, 4);
+        s = plan_s;
+        wait_cycle(s + 6);
+        for (int n = 0; n < 16; n++)
+          if (int'(rec_phase[11*n +: 11]) != phase_now[n])
+            fail($sformatf("relock: lane %0d shows rec_phase %0d after the relock word, expected %0d", n, rec_phase[11*n +: 11], phase_now[n]));
+        if (i == 2) begin
+          wait_cycle(plan_e + 1);
+          for (int n = 0; n < 16; n++) begin
+            gen_phase[n] += 128 * (part == 1 ? -step[n] : step[n]);
+            phase_now[n] += (part == 1 ? -step[n] : step[n]);
+          end
+        end
+      end
+    end
+    finish_plan();
+
+    // edges and offsets through the log and the snapshots
+    readout(0, 300, 18, 1'b1, records);
+    foreach (records[r])
+      for (int l = 0; l < 4; l++)
+        if (records[r][32*l + 12 +: 20] != 0) fail($sformatf("relock: slot %0d lane %0d logged offset %0d", 300 + r, l, sext(int'(records[r][32*l + 12 +: 20]), 20)));
+    ring_expect(1, 4, 32'h0002_0000 | 32'd308, "snapshot valid");
+    ring_expect(1, 'h10, 32'd16, "snapshot count");
+    ring_expect(1, 'h11, 32'd0, "snapshot offset");
+    ring_expect(1, 'h12, 32'(fine[0] + step[0]), "snapshot first");
+    ring_expect(4, 'h10 + 5 * 3, 32'd16, "snapshot count");
+    ring_expect(4, 'h11 + 5 * 3, 32'd0, "snapshot offset");
+    ring_expect(4, 'h13 + 5 * 3, 32'(2048 + 1792 + fine[15]), "snapshot last");
+
+    // two-word bursts back to back with a wrong starting period
+    core_reset(4);
+    ring_write(1, 1, 32'h0000_0000);
+    set_loop(LOOP_TRACKING);
+    // NW relocks on every burst, where ki 12 would round the small sums away
+    ring_write(1, 2, 32'h0000_4084);
+    for (int n = 0; n < 16; n++) lane_setup(n, 4 + n, 32768 + 32, 0, 0);
+    for (int loop = 0; loop < 3; loop++)
+      for (int slot = 0; slot < 16; slot++) plan(slot, 2, loop == 0, 2);
+    finish_plan();
+    for (int n = 0; n < 16; n++)
+      if (rec_period[12*n +: 12] < 12'h801 || rec_period[12*n +: 12] > 12'h803)
+        fail($sformatf("relock: lane %0d period 0x%0h has not converged to 0x802", n, rec_period[12*n +: 12]));
+  endtask
+
+  // ------------------------------------------------------------ run: frequency offset
+  task automatic run_frequency();
+    int offset[16];
+    set_loop(LOOP_TRACKING);
+    for (int n = 0; n < 16; n++) begin
+      offset[n] = (n % 7) - 3;
+      lane_setup(n, (offset[n] >= 0) ? 20 + n : 230 - n, 32768 + offset[n] * 2, 2, 0);
+    end
+    for (int loop = 0; loop < 8; loop++)
+      for (int slot = 0; slot < 32; slot++) plan(slot, 2, loop == 0, 2);
+    wait_cycle(plan_e - 200);
+    for (int i = 0; i < 150; i++) begin
+      wait_cycle(cyc + 1);
+      for (int n = 0; n < 16; n++) begin
+        longint word_start, ui;
+        int expected, diff;
+        word_start = (cyc - 6) <<< 18;
+        ui = (word_start - gen_phase[n] + gen_period[n] - 1) / gen_period[n];
+        expected = int'(((gen_phase[n] + ui * gen_period[n] - word_start) >>> 7) & 2047);
+        diff = sext(int'(rec_phase[11*n +: 11]) - expected, 11);
+        if (diff > 4 || diff < -4)
+          fail($sformatf("frequency: lane %0d rec_phase %0d, input phase %0d", n, rec_phase[11*n +: 11], expected));
+        if (rec_period[12*n +: 12] != 12'((32768 + offset[n] * 2) >> 4) && rec_period[12*n +: 12] != 12'(((32768 + offset[n] * 2) >> 4) + 1)
+            && rec_period[12*n +: 12] != 12'(((32768 + offset[n] * 2) >> 4) - 1))
+          fail($sformatf("frequency: lane %0d period 0x%0h", n, rec_period[12*n +: 12]));
+      end
+    end
+    finish_plan();
+  endtask
+
+  // ------------------------------------------------------------ run: resets
+  longint release_cycle;
+
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    release_cycle = cyc;
+    plan_s = -100;
+    plan_e = -100;
+    sched.delete();
+    readout_count_reg = 1;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] rdata;
+    bit ack, returned;
+    int taken_before;
+    longint limit;
+    all_lanes(50, 9, 32768, 3, 0);
+
+    // readout during traffic
+    ring_write(0, 5, 32'd0);
+    ring_write(0, 6, 32'd16);
+    readout_count_reg = 16;
+    for (int loop = 0; loop < 40; loop++)
+      for (int slot = 0; slot < 16; slot++) plan(slot, 2, loop == 0, 2);
+    wait_cycle(cyc + 40);
+    ready_mode = 1;
+    ready_percent = 70;
+    beats.delete();
+    ring_write(0, 7, 32'd1);
+    limit = cyc + 600;
+    while (beats.size() < 32) begin
+      if (cyc > limit) fail("resets: readout during traffic did not finish");
+      @(posedge clk);
+    end
+    if (cyc > plan_e) fail("resets: traffic ended before the readout");
+    for (int r = 0; r < 16; r++)
+      for (int h = 0; h < 2; h++)
+        for (int l = 0; l < 2; l++)
+          if (beats[2*r + h][32*l +: 12] % 16 != 0 || beats[2*r + h][32*l +: 12] == 0)
+            fail($sformatf("resets: slot %0d lane %0d count %0d during traffic", r, 2*h + l, beats[2*r + h][32*l +: 12]));
+
+    // core reset alone in mid traffic and mid ring access
+    fork
+      ring_access(2, 0, 0, 1, 32'h10A, rdata, ack, returned);
+      begin
+        repeat (53 + 4) @(posedge ring_clk);
+        if (cyc > plan_e) fail("resets: traffic ended before the core reset");
+        core_reset(5);
+        // a command in the first cycle after the reset
+        taken_before = taken_count;
+        sched[release_cycle + 2] = {1'b0, 1'b1, 4'd1, 10'd7};
+        wait_cycle(release_cycle + 4);
+        if (taken_count != taken_before + 1) fail("resets: the command right after the reset was not taken");
+      end
+    join
+    if (!returned || ack) fail("resets: an access during a core reset came back acknowledged");
+    ring_expect(0, 1, 32'h108, "WINDOW_CTRL after a core reset");
+    for (int slot = 8; slot < 12; slot++) plan(slot, 2, 1'b1, 2);
+    finish_plan();
+
+    // core reset during a readout
+    for (int loop = 0; loop < 2; loop++)
+      for (int slot = 0; slot < 16; slot++) plan(slot, 1, loop == 0, 3);
+    finish_plan();
+    ready_mode = 2;
+    log_ready = 1'b0;
+    ring_write(0, 5, 32'd0);
+    ring_write(0, 6, 32'd16);
+    ring_write(0, 7, 32'd1);
+    repeat (40) @(posedge clk);
+    if (log_valid !== 1'b1) fail("resets: readout did not start");
+    core_reset(3);
+    wait_cycle(cyc + 1);
+    if (log_valid !== 1'b0) fail("resets: log_valid still high after a core reset");
+    ready_mode = 0;
+    wait (tb_sync2 === 1'b1);
+    ring_expect(0, 7, 32'd0, "READOUT_GO after a core reset");
+
+    // a frame that arrives during a core reset passes unaccepted
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    sched.delete();
+    ring_access(1, 0, 0, 0, 32'd0, rdata, ack, returned);
+    if (!returned || ack) fail("resets: a frame for the block was accepted during a core reset");
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    plan_s = -100;
+    plan_e = -100;
+    wait (tb_sync2 === 1'b1);
+
+    // ring reset alone in mid ring access, then an access at once
+    fork
+      ring_access(2, 0, 0, 3, 32'h5, rdata, ack, returned);
+      begin
+        repeat (53 + 3) @(posedge ring_clk);
+        #1;
+        ring_abort = 1'b1;
+        ring_rst_n = 1'b0;
+      end
+    join
+    if (returned) fail("resets: a frame came back through a ring reset");
+    repeat (3) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    ring_abort = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    ring_expect(0, 3, 32'd5, "write that landed before a ring reset");
+    ring_expect(0, 0, 32'h42435201, "top ID after a ring reset");
+  endtask
+
+  // ------------------------------------------------------------ run: snapshots
+  task automatic expect_stats(int n, int slot, int len, int fine, int falls, output int figures[5]);
+    int count, first, last, a;
+    bit rising;
+    count = 0;
+    first = 0;
+    last = 0;
+    a = 0;
+    for (int i = 0; i < len; i++)
+      for (int k = 0; k < 8; k++)
+        if (pattern_mask(slot, i, n)[k]) begin
+          int t;
+          t = 2048 * i + 256 * k + fine;
+          rising = ((count & 1) == falls);
+          if (count == 0) first = t;
+          last = t;
+          a += rising ? -t : t;
+          count++;
+        end
+    // a falling first edge has no rise before it inside the burst
+    if ((((count - 1) & 1) == falls)) a += last;
+    if (falls != 0) a -= first;
+    figures = '{count, 0, first, last, a};
+  endtask
+
+  task automatic run_snapshots();
+    int fine[16];
+    int figures[5];
+    int ref_lane, slot, len;
+    string names[5] = '{"count", "offset", "first", "last", "high"};
+    ref_lane = 3;
+    slot = 6;
+    len = 3;
+    for (int n = 0; n < 16; n++) begin
+      fine[n] = 20 + ((n * 53) % 211);
+      lane_setup(n, fine[n], 32768, 0, 2);
+    end
+
+    // bursts keep running over eight slots until the reads are done
+    side_done = 1'b0;
+    traffic_stop = 1'b0;
+    fork
+      begin
+        for (int loop = 0; !traffic_stop; loop++) begin
+          for (int i = 0; i < 8; i++) plan(i, (i == slot) ? len : 1 + (i % 2), loop == 0, 4);
+          wait_cycle(plan_s - 20);
+        end
+        finish_plan();
+        side_done = 1'b1;
+      end
+    join_none
+    ring_write(0, 3, 32'(ref_lane));
+    ring_write(0, 4, 32'h0001_0000 | 32'(slot));
+    ring_write(1, 4, 32'h0001_0000 | 32'(slot));
+    ring_write(2, 2, 32'h0010_4074);
+    ring_write(2, 4, 32'h0001_0000 | 32'(slot));
+    ring_expect(0, 4, 32'h0002_0000 | 32'(slot), "skew snapshot valid");
+    ring_expect(1, 4, 32'h0002_0000 | 32'(slot), "snapshot valid");
+    for (int f = 0; f < 5; f++) begin
+      expect_stats(part_lane(0, 1), slot, len, fine[part_lane(0, 1)], 0, figures);
+      ring_expect(1, 'h10 + 5 + f, 32'(figures[f]), {"NW lane 1 ", names[f]});
+    end
+    expect_stats(part_lane(1, 2), slot, len, fine[part_lane(1, 2)], 1, figures);
+    ring_expect(2, 'h10 + 10 + 4, 32'(figures[4]), "NE lane 2 high, first edge falling");
+    ring_expect(2, 'h10 + 10 + 2, 32'(figures[2]), "NE lane 2 first");
+    for (int n = 0; n < 16; n += 5) begin
+      int d;
+      d = sext(fine[n] - fine[ref_lane], 11);
+      ring_expect(0, 'h10 + 3 * n, 32'(d), "skew min");
+      ring_expect(0, 'h12 + 3 * n, 32'(len * d), "skew sum");
+    end
+    ring_expect(0, 'h11 + 3 * 13, 32'(sext(fine[13] - fine[ref_lane], 11)), "skew max");
+    traffic_stop = 1'b1;
+    wait (side_done);
+  endtask
+
+  // ------------------------------------------------------------ main
+  initial begin
+    cyc = 0;
+    failed = 1'b0;
+    judge = 1'b0;
+    judge_ring = 1'b0;
+    rnd_state = 32'h1234_5678;
+    ring_abort = 1'b0;
+    tb_latency = 8;
+    tb_enable = 1'b1;
+    last_s = -100;
+    last_e = -100;
+    taken_count = 0;
+    dropped_count = 0;
+    max_spacing = 0;
+    plan_s = -100;
+    plan_e = -100;
+    bump_cycle = -1;
+    bump_u = 0;
+    gen_fill = 1'b0;
+    ready_mode = 0;
+    ready_percent = 100;
+    readout_count_reg = 1;
+    held = 1'b0;
+    for (int n = 0; n < 16; n++) begin
+      gen_phase[n] = 0;
+      gen_period[n] = 32768;
+      gen_ui[n] = 0;
+      gen_jitter[n] = 0;
+      gen_mode[n] = 0;
+      gen_always[n] = 1'b0;
+    end
+    for (int i = 0; i < 256; i++) mask_hist[i] = '0;
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < 1024; s++)
+        for (int l = 0; l < 4; l++) exp_count[p][s][l] = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    start_run();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "hazards": run_hazards();
+      "relock": run_relock();
+      "frequency": run_frequency();
+      "resets": run_resets();
+      "snapshots": run_snapshots();
+      default: fail({"unknown test ", test_name});
+    endcase
+    repeat (20) @(posedge clk);
+    pass_run();
+  end
+
+  // watchdog
+  initial begin
+    #2ms;
+    fail("watchdog: the run did not finish");
+  end
+
+endmodule
