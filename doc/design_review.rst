@@ -89,7 +89,7 @@ First review
        the NCO extrapolates over the loop delay.
      - low
      - The output stage removes the extrapolation.
-     - Bench runs ``test=freq_offset`` and ``test=latency``.
+     - Bench runs ``test=frequency`` and ``test=latency``.
    * - R10
      - Cells in the channels and margins had no supply.
      - low
