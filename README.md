@@ -23,19 +23,19 @@ listed in signoff/pending.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 128 edges per cycle | 128.00 (bench `test=workload`) | B1 | see runs/ |
-| Log updates per burst | 1.0 | 1.000 | B1 | see runs/ |
-| Burst spacing | 2 cycles | 2 | B1 | see runs/ |
-| Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 | see runs/ |
-| Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 | see runs/ |
-| Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 | see runs/ |
-| Core clock, slow corner | 8.695 ns | placed WNS -0.260 ns (`bcr_quad`), -0.083 ns (`skathi_bcr`) | P3 | see runs/ |
-| Partition outline | about 2:1 at 53% | 1928.16 x 963.90 um, 2.00:1, 52.8% at floorplan | P3 | see runs/ |
-| Block outline | about 1.6:1 | 3926.40 x 2457.00 um, 1.60:1 | P3 | see runs/ |
-| Channels | at most 25 um | 20.16 um | P3 | see runs/ |
-| Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 | see runs/ |
-| Top size | 13,000 cells planned | 11,864 cells synthesized | S1 | see runs/ |
-| Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 | see runs/ |
+| Throughput | 128 edges per cycle | 128.00 (bench `test=workload`) | B1 | d51a322 |
+| Log updates per burst | 1.0 | 1.000 | B1 | d51a322 |
+| Burst spacing | 2 cycles | 2 | B1 | d51a322 |
+| Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 | d51a322 |
+| Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 | d51a322 |
+| Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 | d51a322 |
+| Core clock, slow corner | 8.695 ns | placed WNS -0.260 ns (`bcr_quad`), -0.083 ns (`skathi_bcr`) | P3 | 1e430d9 |
+| Partition outline | about 2:1 at 53% | 1928.16 x 963.90 um, 2.00:1, 52.8% at floorplan | P3 | 1e430d9 |
+| Block outline | about 1.6:1 | 3926.40 x 2457.00 um, 1.60:1 | P3 | 1e430d9 |
+| Channels | at most 25 um | 20.16 um | P3 | 1e430d9 |
+| Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 | 82eab44 |
+| Top size | 13,000 cells planned | 11,864 cells synthesized | S1 | 82eab44 |
+| Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 | 69cf6ab |
 | Static IR drop | 3% per rail | not run | | |
 | Hold, fast corner | met | not run (no clock tree) | | |
 
