@@ -576,8 +576,7 @@ module skathi_bcr_tb;
     $finish;
   endtask
 
-  // The reset gains (kp 4, ki 7) do not hold a lane that never relocks, so
-  // runs that track over many words use kp 6 and ki 12.
+  // runs that track over many words without a relock use kp 6 and ki 12
   localparam logic [31:0] LOOP_TRACKING = 32'h0000_40C6;
 
   task automatic set_loop(logic [31:0] value);
@@ -865,7 +864,7 @@ module skathi_bcr_tb;
     core_reset(4);
     ring_write(1, 1, 32'h0000_0000);
     set_loop(LOOP_TRACKING);
-    // NW relocks on every burst, where ki 12 would round the small sums away
+    // NW relocks on every burst, and ki 8 keeps its small sums from rounding to zero
     ring_write(1, 2, 32'h0000_4084);
     for (int n = 0; n < 16; n++) lane_setup(n, 4 + n, 32768 + 32, 0, 0);
     for (int loop = 0; loop < 3; loop++)
@@ -996,7 +995,8 @@ module skathi_bcr_tb;
     rst_n = 1'b0;
     sched.delete();
     ring_access(1, 0, 0, 0, 32'd0, rdata, ack, returned);
-    if (!returned || ack) fail("resets: a frame for the block was accepted during a core reset");
+    if (!returned || ack || last_delay != 54)
+      fail($sformatf("resets: frame during a core reset came back %0b, ack %0b, after %0d ring cycles", returned, ack, last_delay));
     @(posedge clk);
     #1;
     rst_n = 1'b1;
