@@ -82,6 +82,23 @@ edge ``p+2`` for a preamble word ``p``. Three things follow from it.
   already updated the integrator by then, so a run of short bursts keeps correcting the
   frequency. Only their phase corrections are replaced.
 
+Limits of the loop
+~~~~~~~~~~~~~~~~~~
+
+Two limits were found by the testbench and are not yet designed out.
+
+- The edge error is taken over the whole word (modulo 2048 u), not per unit
+  interval. When the phase drifts across a slot boundary between relocks, an edge
+  moves into the next slot and its error jumps by about 256 u. The loop therefore
+  assumes that the phase moves less than half a UI between relocks. With a relock
+  on every burst of at most 16 words, a frequency offset of 400 ppm moves it by
+  about 0.05 UI.
+- A linear analysis of the loop with its four-word delay and eight taps puts the
+  reset gains (``kp`` 5, ``ki`` 11) at the edge of stability for a lane that never
+  relocks. On the design, the frequency run did not diverge within about 560 cycles
+  at the reset gains, but its phase lag reached 5 u, so the frequency runs of the
+  testbench program ``kp`` 6 and ``ki`` 12. The reset values are to be revisited.
+
 Log update
 ----------
 
