@@ -201,6 +201,7 @@ module skathi_bcr_tb;
   longint gen_ui[16];
   int gen_jitter[16];
   int gen_mode[16];
+  int gen_lead[16];
   bit gen_always[16];
   bit gen_fill;
   longint bump_cycle;
@@ -252,6 +253,8 @@ module skathi_bcr_tb;
           case (gen_mode[n])
             0: present = 1'b1;
             1: present = (rnd() & 1) != 0;
+            // the first gen_lead words of a burst carry no edge
+            3: present = pattern[k] && index >= gen_lead[n];
             default: present = pattern[k];
           endcase
           if (!(win || gen_always[n])) present = 1'b0;
@@ -1098,6 +1101,118 @@ module skathi_bcr_tb;
     ring_expect(0, 'h11 + 3 * 13, 32'(sext(fine[13] - fine[ref_lane], 11)), "skew max");
     traffic_stop = 1'b1;
     wait (side_done);
+    run_readback();
+  endtask
+
+  // ------------------------------------------------------------ run: register readback
+  // The model judges every ring_out bit, so the run only has to make the
+  // snapshot figures varied and read them back.
+  task automatic run_readback();
+    logic [127:0] records[$];
+    logic [31:0] rdata;
+    bit ack, returned;
+    int ref_lanes[3] = '{5, 12, 0};
+    int ref_fine[3] = '{40, 200, 97};
+    logic [31:0] loop_values[2][4] = '{'{32'h0010_40B5, 32'h0010_40B5, 32'h0010_40B5, 32'h0010_40B5},
+                                      '{32'h0000_40B5, 32'h0010_40B5, 32'h0000_40B5, 32'h0010_40B5}};
+    int slot, ref_lane;
+
+    for (int round = 0; round < 3; round++) begin
+      ref_lane = ref_lanes[round];
+      slot = 60 + 3 - round;
+
+      // settings between bursts, then every snapshot armed on one slot
+      ring_write(0, 3, 32'(ref_lane));
+      if (round < 2)
+        for (int node = 1; node <= 4; node++) ring_write(node, 2, loop_values[round][node - 1]);
+      ring_write(0, 4, 32'h0001_0000 | 32'(slot));
+      for (int node = 1; node <= 4; node++) ring_write(node, 4, 32'h0001_0000 | 32'(slot));
+
+      // skews of either sign, and lanes whose first words are empty
+      for (int n = 0; n < 16; n++) begin
+        lane_setup(n, rnd() % 256, 32768, 5, 3);
+        gen_lead[n] = rnd() % 3;
+      end
+      lane_setup(ref_lane, ref_fine[round], 32768, 5, 3);
+      gen_lead[ref_lane] = 0;
+      // lane 14's largest skew stays within 80 to 95 u, or -80 to -65 u
+      lane_setup(14, ref_fine[round] + ((round == 1) ? -72 : 88), 32768, 5, 3);
+      gen_lead[14] = 0;
+      gen_lead[15] = 1 + round % 2;
+
+      for (int loop = 0; loop < 2; loop++)
+        for (int i = 0; i < 8; i++) plan(60 + i, 1 + (i + round) % 5, round == 0 && loop == 0, 3);
+      finish_plan();
+
+      ring_expect(0, 4, 32'h0002_0000 | 32'(slot), "readback: skew snapshot valid");
+      for (int n = 0; n < 16; n++) begin
+        ring_read(0, 'h10 + 3 * n, rdata);
+        ring_read(0, 'h11 + 3 * n, rdata);
+        if (round == 0) ring_read(0, 'h12 + 3 * n, rdata);
+      end
+      if (round < 2) begin
+        for (int node = 1; node <= 4; node++) begin
+          ring_expect(node, 4, 32'h0002_0000 | 32'(slot), "readback: snapshot valid");
+          for (int index = 'h10; index < 'h24; index++)
+            if (round == 0 || (index - 'h10) % 5 == 2 || (index - 'h10) % 5 == 4) ring_read(node, index, rdata);
+          // unused indices that differ from the last lane's in bit 4 alone
+          if (round == 0)
+            for (int index = 'h30; index < 'h34; index++) ring_expect(node, index, 32'd0, "readback: unused index");
+        end
+      end
+    end
+
+    // slots updated again long after their last write
+    readout(1, 60, 8, 1'b1, records);
+    readout(2, 60, 8, 1'b1, records);
+
+    // op none and reserved frames pass on, and a read leaves the register as it was
+    ring_write(0, 3, 32'd7);
+    for (int op = 0; op < 4; op++) begin
+      if (op == 2) continue;
+      ring_access(op, 0, 0, 3, 32'd9, rdata, ack, returned);
+      if (!returned || (op != 1 && (ack || last_delay != 54)) || (op == 1 && (!ack || rdata != 32'd7)))
+        fail($sformatf("readback: op %0d frame came back %0b, ack %0b, data 0x%0h, after %0d ring cycles", op, returned, ack, rdata, last_delay));
+      ring_expect(0, 3, 32'd7, "readback: SKEW_CTRL after a frame that must not write");
+    end
+
+    // ring reset alone, then core reset alone, each followed by accesses
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_write(0, 3, 32'd11);
+    ring_expect(0, 3, 32'd11, "readback: SKEW_CTRL after a ring reset");
+    core_reset(6);
+    wait (tb_sync2 === 1'b1);
+    ring_expect(0, 3, 32'd0, "readback: SKEW_CTRL after a core reset");
+    ring_write(0, 3, 32'd2);
+    ring_expect(0, 3, 32'd2, "readback: SKEW_CTRL written after a core reset");
+
+    // ring resets at several points of an access, then accesses at once
+    for (int delay = 54; delay <= 60; delay += 3) begin
+      fork
+        ring_access(2, 0, 0, 3, 32'(delay), rdata, ack, returned);
+        begin
+          repeat (delay) @(posedge ring_clk);
+          #1;
+          ring_abort = 1'b1;
+          ring_rst_n = 1'b0;
+        end
+      join
+      if (returned) fail("readback: a frame came back through a ring reset");
+      repeat (1 + delay % 5) @(posedge ring_clk);
+      #1;
+      ring_rst_n = 1'b1;
+      ring_abort = 1'b0;
+      repeat (2) @(posedge ring_clk);
+      ring_read(0, 3, rdata);
+      ring_write(0, 3, 32'd1);
+      ring_expect(0, 3, 32'd1, "readback: SKEW_CTRL after a ring reset in mid access");
+    end
   endtask
 
   // ------------------------------------------------------------ main
@@ -1130,6 +1245,7 @@ module skathi_bcr_tb;
       gen_ui[n] = 0;
       gen_jitter[n] = 0;
       gen_mode[n] = 0;
+      gen_lead[n] = 0;
       gen_always[n] = 1'b0;
     end
     for (int i = 0; i < 256; i++) mask_hist[i] = '0;
@@ -1154,7 +1270,7 @@ module skathi_bcr_tb;
 
   // watchdog
   initial begin
-    #2ms;
+    #4ms;
     fail("watchdog: the run did not finish");
   end
 
