@@ -18,4 +18,5 @@ P2     skathi_bcr  detailed place    -0.198       -4.297      not run   not run 
 P3     bcr_quad    detailed place    -0.260       -2.688      not run   not run   no     694,224         p3_adder_tree.rst
 P3     skathi_bcr  detailed place    -0.083       -0.274      not run   not run   no     273,084         p3_adder_tree.rst
 B1     skathi_bcr  RTL bench         n/a          n/a         n/a       n/a       n/a    n/a             b1_bench.rst
+B2     skathi_bcr  RTL mutants       n/a          n/a         n/a       n/a       n/a    n/a             b2_mutant_survivors.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
