@@ -12,19 +12,21 @@ must not write. ``signoff run signoff/skathi_bcr.toml --only mutants`` then gave
     general draw: 28 caught, 2 survived, 1 proved equivalent (26 needed)
     control draw: passed, mutants 106 and 107 survive
 
-=====================  ==============  ==============
-Draw                   B1 (d51a322)    B2
-=====================  ==============  ==============
-general, caught of 30  22              28
-control                passed          passed
-bench time (all runs)  about 1.5 s     4.1 s
-=====================  ==============  ==============
+=====================  ==============  ==============  ================
+Draw                   B1 (d51a322)    B2              CI on 972209c
+=====================  ==============  ==============  ================
+general, caught of 30  22              28              29
+control, caught of 20  passed          passed          18
+bench time (all runs)  about 1.5 s     4.1 s           4.1 s
+=====================  ==============  ==============  ================
 
 Survivors left:
 
-- 22, a bit of the SW register-index decode of a snapshot register. Reads of the unused
-  indices 0x30 to 0x33 on every node were added after this mutant run and have not yet
-  been judged by one.
+- 22, a bit of the SW register-index decode of a snapshot register, fell to reads of
+  the unused indices 0x30 to 0x33 on every node, added after this run. The CI run on
+  commit 972209c gave 29 of 30 in the general draw and 18 of 20 in the control draw::
+
+      PASS  mutants      2 of 2 items passed, 316 s
 - 20, the ring-reset flag never reset. Without the reset, a frame already on the chain
   at a ring reset returns and raises a one-cycle acknowledge that the ring side, whose
   request is already low, never takes, so we have found no way to see it at the pins.

@@ -35,7 +35,7 @@ listed in signoff/pending.
 | Channels | at most 25 um | 20.16 um | P3 | 1e430d9 |
 | Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 | 82eab44 |
 | Top size | 13,000 cells planned | 11,864 cells synthesized | S1 | 82eab44 |
-| Bench mutants caught | 26 of 30 general, 14 of 20 control | 28 of 30 general, control passed | B2 | 972209c |
+| Bench mutants caught | 26 of 30 general, 14 of 20 control | 29 of 30 general, 18 of 20 control | B2 | 972209c |
 | Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 | 69cf6ab |
 | Static IR drop | 3% per rail | not run | | |
 | Hold, fast corner | met | not run (no clock tree) | | |
