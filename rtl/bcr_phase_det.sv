@@ -86,7 +86,7 @@ module bcr_phase_det
     end else begin
       bypass_phase <= base;
       for (int k = 0; k < SLOTS; k++) begin
-        raw_error[k] <= difference[k][PHASE_W-1:7];
+        raw_error[k] <= ERROR_W'(difference[k] >> 7);
       end
     end
   end
