@@ -87,11 +87,17 @@ module skathi_bcr_tb;
   real period_ns;
   string test_name;
 
+  // clk_hold stops clk low, as an upstream clock gate would
+  bit clk_hold;
+
   initial begin
     clk = 1'b0;
     period_ns = 8.695;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_hold) clk = ~clk;
+    end
   end
 
   // ring_clk runs apart from clk, from an odd offset
@@ -148,8 +154,13 @@ module skathi_bcr_tb;
   endtask
 
   // ------------------------------------------------------------ core reset as seen from the pins
+  // up_count counts the edges since the core domain left reset, which test
+  // mode makes as soon as rst_n rises
   logic tb_sync1, tb_sync2;
+  logic tb_core_up;
   int up_count;
+
+  assign tb_core_up = test_mode ? rst_n : tb_sync2;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,7 +170,7 @@ module skathi_bcr_tb;
     end else begin
       tb_sync1 <= 1'b1;
       tb_sync2 <= tb_sync1;
-      up_count <= tb_sync1 ? up_count + 1 : 0;
+      up_count <= tb_core_up ? up_count + 1 : 0;
     end
   end
 
@@ -306,7 +317,7 @@ module skathi_bcr_tb;
     if (seq_valid) begin
       s = cyc + tb_latency;
       e = s + longint'(seq_length);
-      if (tb_sync2 && tb_enable && s >= last_s + 2 && s > last_e) begin
+      if (tb_core_up && tb_enable && s >= last_s + 2 && s > last_e) begin
         b.s = s;
         b.e = e;
         b.slot = int'(seq_slot);
@@ -383,7 +394,7 @@ module skathi_bcr_tb;
     bit win;
     if (judge) begin
       // rec_* carry word c-6, and are zero before the first word has gone through
-      if (!tb_sync2 || up_count <= 6) begin
+      if (up_count < 6) begin
         if (rec_phase !== '0 || rec_period !== '0 || rec_edge_mask !== '0 || rec_lock !== '0)
           fail($sformatf("rec_* not zero %0d cycles after reset", up_count));
       end else begin
@@ -411,6 +422,7 @@ module skathi_bcr_tb;
 
   // ------------------------------------------------------------ ring master
   bit ring_abort;
+  bit ring_at_once;
   int last_delay;
 
   task automatic ring_access(input int op, input int hop, input int node, input int index, input logic [31:0] wdata,
@@ -422,7 +434,9 @@ module skathi_bcr_tb;
     frame[7:6] = 2'(op);
     frame[18:8] = {3'(node), 8'(index)};
     frame[50:19] = wdata;
-    @(negedge ring_clk);
+    // ring_at_once sends the start bit right behind the last returned bit
+    if (ring_at_once) ring_at_once = 1'b0;
+    else @(negedge ring_clk);
     ring_in = 1'b1;
     for (bit_index = 0; bit_index < 52; bit_index++) begin
       @(negedge ring_clk);
@@ -754,6 +768,15 @@ module skathi_bcr_tb;
     ring_expect(0, 'h09, 32'd0, "unused index");
     ring_access(1, 2, 0, 0, 32'hA5A5_0000, rdata, ack, returned);
     if (!returned || ack || last_delay != 54) fail($sformatf("passed frame: back %0b ack %0b after %0d ring cycles", returned, ack, last_delay));
+
+    // frames back to back, each start bit at the first edge that the node samples again
+    ring_at_once = 1'b1;
+    ring_access(1, 0, 0, 0, 32'd0, rdata, ack, returned);
+    if (!returned || !ack || rdata !== 32'h42435201) fail($sformatf("read behind a passed frame: back %0b ack %0b data 0x%0h", returned, ack, rdata));
+    ring_at_once = 1'b1;
+    ring_access(2, 0, 0, 3, 32'd9, rdata, ack, returned);
+    if (!returned || !ack) fail($sformatf("write behind a carried-out frame: back %0b ack %0b", returned, ack));
+    ring_expect(0, 3, 32'd9, "SKEW_CTRL written behind a carried-out frame");
   endtask
 
   // ------------------------------------------------------------ run: log hazards
@@ -876,6 +899,29 @@ module skathi_bcr_tb;
     for (int n = 0; n < 16; n++)
       if (rec_period[12*n +: 12] < 12'h801 || rec_period[12*n +: 12] > 12'h803)
         fail($sformatf("relock: lane %0d period 0x%0h has not converged to 0x802", n, rec_period[12*n +: 12]));
+
+    // Period limits. With ki 0, a word whose eight edges all come 40 u off
+    // the prediction moves P by 320 u, far past either limit.
+    for (int side = 0; side < 2; side++) begin
+      longint w;
+      logic [11:0] limit;
+      core_reset(4);
+      set_loop(32'h0000_400F);
+      for (int n = 0; n < 16; n++) lane_setup(n, 60 + 8 * n, 32768, 0, 0);
+      plan(320 + side, 2, 1'b1, 4);
+      w = plan_s + 1;
+      bump_cycle = w;
+      bump_u = side ? -40 : 40;
+      limit = side ? 12'h400 : 12'hBFF;
+      wait_cycle(w + 5);
+      if (rec_period !== {16{12'h800}}) fail($sformatf("relock: the period moved before word %0d came out", w));
+      wait_cycle(w + 6);
+      for (int n = 0; n < 16; n++)
+        if (rec_period[12*n +: 12] !== limit)
+          fail($sformatf("relock: lane %0d period 0x%0h, expected the limit 0x%0h", n, rec_period[12*n +: 12], limit));
+      finish_plan();
+      bump_cycle = -1;
+    end
   endtask
 
   // ------------------------------------------------------------ run: frequency offset
@@ -1025,6 +1071,52 @@ module skathi_bcr_tb;
     repeat (2) @(posedge ring_clk);
     ring_expect(0, 3, 32'd5, "write that landed before a ring reset");
     ring_expect(0, 0, 32'h42435201, "top ID after a ring reset");
+
+    // Core clock stopped while the acknowledge is high. The request rises at
+    // r53 and the acknowledge 40 clk cycles later, just before r62, and the
+    // request falls at r64. Stopping clk at r63 holds the acknowledge high, so
+    // the next frame must wait until clk runs again and the acknowledge falls.
+    fork
+      ring_read(0, 0, rdata);
+      begin
+        @(posedge ring_in);
+        repeat (64) @(posedge ring_clk);
+        #1;
+        clk_hold = 1'b1;
+      end
+    join
+    fork
+      ring_access(1, 0, 0, 1, 32'd0, rdata, ack, returned);
+      begin
+        repeat (120) @(posedge ring_clk);
+        #1;
+        clk_hold = 1'b0;
+      end
+    join
+    if (!returned || !ack || rdata !== 32'h108 || last_delay < 120)
+      fail($sformatf("resets: frame behind a stopped clk came back %0b, ack %0b, data 0x%0h, after %0d ring cycles",
+                     returned, ack, rdata, last_delay));
+
+    // test mode takes the core out of reset as rst_n rises, two edges early
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #1;
+    test_mode = 1'b1;
+    repeat (2) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    release_cycle = cyc;
+    wait_cycle(release_cycle + 5);
+    if (rec_period !== '0) fail("resets: rec_period before edge 6 of a release in test mode");
+    wait_cycle(release_cycle + 6);
+    if (rec_period !== {16{12'h800}}) fail("resets: rec_period not out at edge 6 of a release in test mode");
+    // the clock gates stood open meanwhile, so the registers are reset again
+    test_mode = 1'b0;
+    core_reset(4);
+    wait (tb_sync2 === 1'b1);
+    ring_expect(0, 1, 32'h108, "WINDOW_CTRL after test mode");
   endtask
 
   // ------------------------------------------------------------ run: snapshots
@@ -1192,8 +1284,8 @@ module skathi_bcr_tb;
     ring_write(0, 3, 32'd2);
     ring_expect(0, 3, 32'd2, "readback: SKEW_CTRL written after a core reset");
 
-    // ring resets at several points of an access, then accesses at once
-    for (int delay = 54; delay <= 60; delay += 3) begin
+    // ring resets at every ring edge from the last frame bit to the answer, then accesses at once
+    for (int delay = 54; delay <= 66; delay++) begin
       fork
         ring_access(2, 0, 0, 3, 32'(delay), rdata, ack, returned);
         begin
@@ -1223,6 +1315,7 @@ module skathi_bcr_tb;
     judge_ring = 1'b0;
     rnd_state = 32'h1234_5678;
     ring_abort = 1'b0;
+    ring_at_once = 1'b0;
     tb_latency = 8;
     tb_enable = 1'b1;
     last_s = -100;
