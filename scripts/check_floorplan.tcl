@@ -30,10 +30,11 @@ set targets {
     aspect 1.6
     top_layer TopMetal2
     utilization {}
+    channel 25.0
     edges {
       west {ts_*}
       east {rec_*}
-      north {*}
+      north {seq_* log_* ring_* clk rst_n scan_* test_mode}
     }
   }
 }
@@ -220,6 +221,75 @@ if { $level eq "bcr_quad" } {
       miss macros "$name is $orient in the $place quarter"
     }
   }
+
+  # channels: the gaps between facing partitions, not the strip or margins
+  set limit [dict get $target channel]
+  incr checks
+  set planned [plan_value channel]
+  if { $planned eq "" || $planned > $limit } {
+    miss channels "the plan sets the channel to '$planned', limit $limit um"
+  }
+  set quads {}
+  foreach inst $macros {
+    if { [regexp {u_quad_(nw|ne|sw|se)$} [$inst getName] -> place] } {
+      dict set quads $place [$inst getBBox]
+    }
+  }
+  incr checks
+  if { [dict size $quads] != 4 } {
+    miss channels "[dict size $quads] partitions named u_quad_nw, _ne, _sw and _se, planned four"
+  } else {
+    foreach { first second axis } { nw ne x sw se x nw sw y ne se y } {
+      set a [dict get $quads $first]
+      set b [dict get $quads $second]
+      if { $axis eq "x" } {
+        set gap [um [expr { [$b xMin] - [$a xMax] }]]
+        set facing [um [expr { min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin]) }]]
+      } else {
+        set gap [um [expr { [$a yMin] - [$b yMax] }]]
+        set facing [um [expr { min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]) }]]
+      }
+      incr checks
+      set text [format "%s to %s is %.2f um wide, limit %.1f um" $first $second $gap $limit]
+      if { $facing <= 0 } {
+        miss channels "$first and $second do not face each other"
+      } elseif { $gap <= 0 || $gap > $limit } {
+        miss channels $text
+      } else {
+        pass channels $text
+      }
+    }
+  }
+
+  # The partition must leave the layers above its own free for the top's
+  # wiring, in its pins and in the obstructions of its abstract.
+  set quad_top [dict get $targets bcr_quad top_layer]
+  set quad_level [[$tech findLayer $quad_top] getRoutingLevel]
+  set masters {}
+  foreach inst $macros {
+    dict set masters [$inst getMaster] 1
+  }
+  foreach master [dict keys $masters] {
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    set above {}
+    foreach shape $shapes {
+      set layer [$shape getTechLayer]
+      if { $layer ne "NULL" && [$layer getRoutingLevel] > $quad_level } {
+        dict set above [$layer getName] 1
+      }
+    }
+    incr checks
+    if { [dict size $above] > 0 } {
+      miss layers "[$master getName] has pins or obstructions on [join [dict keys $above] {, }], above $quad_top"
+    } else {
+      pass layers "[$master getName] keeps to $quad_top and below"
+    }
+  }
 }
 
 # pins: each on its planned edge, on no layer above the level's top layer
@@ -246,6 +316,7 @@ proc planned_edge { name } {
 set wrong_edge 0
 set wrong_layer 0
 set unplaced 0
+set unplanned 0
 foreach term [$block getBTerms] {
   if { [$term getSigType] in {POWER GROUND} } {
     continue
@@ -253,6 +324,13 @@ foreach term [$block getBTerms] {
   set name [$term getName]
   set port [regsub {\[\d+\]$} $name ""]
   set edge [planned_edge $port]
+  if { $edge eq "" } {
+    incr unplanned
+    if { $unplanned <= 20 } {
+      miss pins "$name has no planned edge"
+    }
+    continue
+  }
   set pins [$term getBPins]
   if { [llength $pins] == 0 } {
     incr unplaced
@@ -285,13 +363,14 @@ foreach term [$block getBTerms] {
     }
   }
 }
-incr checks 3
-foreach { count words } [list $wrong_edge "pins on the wrong edge" $wrong_layer "pins above the top layer" $unplaced "unplaced pins"] {
+incr checks 4
+foreach { count words } [list $wrong_edge "pins on the wrong edge" $wrong_layer "pins above the top layer" \
+    $unplaced "unplaced pins" $unplanned "pins with no planned edge"] {
   if { $count > 20 } {
     puts "     and [expr { $count - 20 }] more $words"
   }
 }
-if { $wrong_edge + $wrong_layer + $unplaced == 0 } {
+if { $wrong_edge + $wrong_layer + $unplaced + $unplanned == 0 } {
   pass pins "[llength [$block getBTerms]] ports on their edges and layers"
 }
 
