@@ -2,9 +2,9 @@
 
 .PHONY: help
 help:
-	@echo "flow: kit quad-synth quad-floorplan quad-pins quad-pdn quad-global-place quad-repair quad-place quad-report"
-	@echo "      quad-abstract top-synth top-floorplan top-pins top-pdn top-global-place top-repair top-place top-report"
-	@echo "      ci-flow"
+	@echo "flow: kit, quad-STAGE and top-STAGE for each of"
+	@echo "      $(STAGES)"
+	@echo "      quad-abstract, views, ci-flow, signoff"
 
 # ---------------------------------------------------------------------------
 # Physical flow
@@ -24,52 +24,34 @@ kit:
 kit-withdrawn:
 	flow/check_withdrawn.sh
 
-# bcr_quad partition
-QUAD_STAGES = synth floorplan pins pdn global-place repair place report abstract
+# Stages of both levels, in order. The report after detail_place is a side
+# stage; abstract (partition only) takes the routed database unless
+# ABSTRACT_SOURCE=detail_place, which CI uses.
+STAGES = synth floorplan pins pdn global_place scan repair detail_place report cts global_route detail_route final final_report gds
 
-.PHONY: $(addprefix quad-,$(QUAD_STAGES))
-quad-synth:
-	$(FLOW_RUN) bcr_quad synth
-quad-floorplan:
-	$(FLOW_RUN) bcr_quad floorplan
-quad-pins:
-	$(FLOW_RUN) bcr_quad pins
-quad-pdn:
-	$(FLOW_RUN) bcr_quad pdn
-quad-global-place:
-	$(FLOW_RUN) bcr_quad global_place
-quad-repair:
-	$(FLOW_RUN) bcr_quad repair
-quad-place:
-	$(FLOW_RUN) bcr_quad detail_place
-quad-report:
-	$(FLOW_RUN) bcr_quad report
-quad-abstract:
-	$(FLOW_RUN) bcr_quad abstract
+.PHONY: $(addprefix quad-,$(STAGES) abstract) $(addprefix top-,$(STAGES))
+$(addprefix quad-,$(STAGES) abstract): quad-%:
+	$(FLOW_RUN) bcr_quad $*
 
-# skathi_bcr top
-.PHONY: top-synth top-floorplan top-pins top-pdn top-global-place top-repair top-place top-report
-top-synth: quad-abstract
-	$(FLOW_RUN) skathi_bcr synth
-top-floorplan: quad-abstract
-	$(FLOW_RUN) skathi_bcr floorplan
-top-pins: quad-abstract
-	$(FLOW_RUN) skathi_bcr pins
-top-pdn: quad-abstract
-	$(FLOW_RUN) skathi_bcr pdn
-top-global-place: quad-abstract
-	$(FLOW_RUN) skathi_bcr global_place
-top-repair: quad-abstract
-	$(FLOW_RUN) skathi_bcr repair
-top-place: quad-abstract
-	$(FLOW_RUN) skathi_bcr detail_place
-top-report: quad-abstract
-	$(FLOW_RUN) skathi_bcr report
+# the top reads the partition's views
+$(addprefix top-,$(STAGES)): top-%: quad-abstract
+	$(FLOW_RUN) skathi_bcr $*
+
+# old names
+.PHONY: quad-global-place quad-place top-global-place top-place
+quad-global-place: quad-global_place
+quad-place: quad-detail_place
+top-global-place: top-global_place
+top-place: top-detail_place
 
 # partition through global placement; the stages stop on the flow checks
 .PHONY: ci-flow
 ci-flow:
 	$(FLOW_RUN) bcr_quad global_place
+
+# hand-off views of both levels
+.PHONY: views
+views: quad-gds quad-final_report quad-abstract top-gds top-final_report
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -83,11 +65,13 @@ FLOORPLAN_CASES = build/check_floorplan
 check-floorplan:
 	LEVEL=$(FLOORPLAN_LEVEL) ODB=$(FLOORPLAN_ODB) openroad -exit -no_init scripts/check_floorplan.tcl
 
-# the good case must pass, and the bad one must fail on each of its faults
+# the good cases must pass, and the bad ones must fail on each of their faults
 check-floorplan-selftest:
 	mkdir -p $(FLOORPLAN_CASES)
 	CASE=good OUT=$(FLOORPLAN_CASES) openroad -exit -no_init tests/cases/floorplan/build_case.tcl > $(FLOORPLAN_CASES)/build_good.log
 	CASE=bad OUT=$(FLOORPLAN_CASES) openroad -exit -no_init tests/cases/floorplan/build_case.tcl > $(FLOORPLAN_CASES)/build_bad.log
+	CASE=good OUT=$(FLOORPLAN_CASES) openroad -exit -no_init tests/cases/floorplan/build_top_case.tcl > $(FLOORPLAN_CASES)/build_top_good.log
+	CASE=bad OUT=$(FLOORPLAN_CASES) openroad -exit -no_init tests/cases/floorplan/build_top_case.tcl > $(FLOORPLAN_CASES)/build_top_bad.log
 	LEVEL=bcr_quad ODB=$(FLOORPLAN_CASES)/bcr_quad_good.odb PLAN=tests/cases/floorplan/plan.tcl \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 	! LEVEL=bcr_quad ODB=$(FLOORPLAN_CASES)/bcr_quad_bad.odb PLAN=tests/cases/floorplan/plan_bad.tcl \
@@ -97,7 +81,86 @@ check-floorplan-selftest:
 	grep -q "MISS pins: ts_edge_mask\[1\] is on the north edge" $(FLOORPLAN_CASES)/bad.txt
 	grep -q "MISS layers: rec_phase\[0\] has a pin on TopMetal2" $(FLOORPLAN_CASES)/bad.txt
 	grep -q "MISS layers: the plan routes signals on 'Metal2-TopMetal2'" $(FLOORPLAN_CASES)/bad.txt
-	@echo "check-floorplan-selftest: 2 passed, 0 failed"
+	LEVEL=skathi_bcr ODB=$(FLOORPLAN_CASES)/skathi_bcr_good.odb PLAN=tests/cases/floorplan/plan_top.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	! LEVEL=skathi_bcr ODB=$(FLOORPLAN_CASES)/skathi_bcr_bad.odb PLAN=tests/cases/floorplan/plan_top.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOORPLAN_CASES)/top_bad.txt
+	cat $(FLOORPLAN_CASES)/top_bad.txt
+	grep -q "MISS channels: nw to sw is 50.16 um wide" $(FLOORPLAN_CASES)/top_bad.txt
+	grep -q "MISS channels: ne to se is 50.16 um wide" $(FLOORPLAN_CASES)/top_bad.txt
+	grep -q "MISS layers: bcr_quad has pins or obstructions on TopMetal2" $(FLOORPLAN_CASES)/top_bad.txt
+	@echo "check-floorplan-selftest: 4 passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# Clock tree targets
+# ---------------------------------------------------------------------------
+# LEVEL picks the level; CLOCK_TREE_ODB defaults to its database after clock
+# tree synthesis.
+CLOCK_TREE_CASES = build/check_clock_tree
+
+.PHONY: check-clock-tree check-clock-tree-selftest
+check-clock-tree: LEVEL ?= bcr_quad
+check-clock-tree: CLOCK_TREE_ODB ?= build/$(LEVEL)/cts.odb
+check-clock-tree:
+	LEVEL=$(LEVEL) ODB=$(CLOCK_TREE_ODB) openroad -exit -no_init scripts/check_clock_tree.tcl
+
+# the good tree must pass, the bad one must miss its skew and SRAM advance,
+# and a missing database must fail
+check-clock-tree-selftest:
+	mkdir -p $(CLOCK_TREE_CASES)
+	CASE=good OUT=$(CLOCK_TREE_CASES) openroad -exit -no_init tests/cases/clock_tree/build_case.tcl > $(CLOCK_TREE_CASES)/build_good.log
+	CASE=bad OUT=$(CLOCK_TREE_CASES) openroad -exit -no_init tests/cases/clock_tree/build_case.tcl > $(CLOCK_TREE_CASES)/build_bad.log
+	LEVEL=bcr_quad ODB=$(CLOCK_TREE_CASES)/bcr_quad_good.odb SDC=tests/cases/clock_tree/bcr_quad.sdc \
+	  openroad -exit -no_init scripts/check_clock_tree.tcl
+	! LEVEL=bcr_quad ODB=$(CLOCK_TREE_CASES)/bcr_quad_bad.odb SDC=tests/cases/clock_tree/bcr_quad.sdc \
+	  openroad -exit -no_init scripts/check_clock_tree.tcl > $(CLOCK_TREE_CASES)/bad.txt
+	cat $(CLOCK_TREE_CASES)/bad.txt
+	grep -q "MISS skew: core_clk slow" $(CLOCK_TREE_CASES)/bad.txt
+	grep -q "MISS skew: core_clk fast" $(CLOCK_TREE_CASES)/bad.txt
+	grep -q "MISS advance: log_lo_even/A_CLK slow" $(CLOCK_TREE_CASES)/bad.txt
+	! LEVEL=bcr_quad ODB=$(CLOCK_TREE_CASES)/absent.odb SDC=tests/cases/clock_tree/bcr_quad.sdc \
+	  openroad -exit -no_init scripts/check_clock_tree.tcl > $(CLOCK_TREE_CASES)/absent.txt
+	grep -q "MISS inputs: $(CLOCK_TREE_CASES)/absent.odb is missing" $(CLOCK_TREE_CASES)/absent.txt
+	@echo "check-clock-tree-selftest: 3 passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ---------------------------------------------------------------------------
+# Reads the sign-off runs' final netlists and parasitics of both levels; see
+# the script's head for the settings.
+FLAT_DIR = build/flat_timing
+FLAT_SELFTEST = build/flat_timing_selftest
+FLAT_CASE = TOP_NETLIST=$(FLAT_SELFTEST)/skathi_bcr.v QUAD_NETLIST=$(FLAT_SELFTEST)/bcr_quad.v \
+  TOP_PARASITICS=$(FLAT_SELFTEST)/top QUAD_PARASITICS=$(FLAT_SELFTEST)/quad SDC=tests/cases/flat_timing/case.sdc
+FLAT_STA = sta -no_init -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	WORK=$(FLAT_DIR) $(FLAT_STA)
+
+# the good case must pass, and each bad one must fail on its fault
+flat-timing-selftest:
+	mkdir -p $(FLAT_SELFTEST)
+	OUT=$(FLAT_SELFTEST) tclsh tests/cases/flat_timing/build_case.tcl
+	$(FLAT_CASE) WORK=$(FLAT_SELFTEST)/good $(FLAT_STA)
+	! $(FLAT_CASE) SDC=tests/cases/flat_timing/tight.sdc WORK=$(FLAT_SELFTEST)/slack $(FLAT_STA) > $(FLAT_SELFTEST)/slack.txt
+	cat $(FLAT_SELFTEST)/slack.txt
+	grep -q "MISS setup: func slow: worst slack -" $(FLAT_SELFTEST)/slack.txt
+	! $(FLAT_CASE) QUAD_PARASITICS=$(FLAT_SELFTEST)/absent WORK=$(FLAT_SELFTEST)/missing $(FLAT_STA) > $(FLAT_SELFTEST)/missing.txt
+	cat $(FLAT_SELFTEST)/missing.txt
+	grep -q "MISS inputs: $(FLAT_SELFTEST)/absent/slow_1p08V_125C.spef is missing" $(FLAT_SELFTEST)/missing.txt
+	! $(FLAT_CASE) QUAD_NETLIST=$(FLAT_SELFTEST)/no_partition.v WORK=$(FLAT_SELFTEST)/link $(FLAT_STA) > $(FLAT_SELFTEST)/link.txt
+	cat $(FLAT_SELFTEST)/link.txt
+	grep -q "MISS link: func slow: $(FLAT_SELFTEST)/no_partition.v holds no module bcr_quad" $(FLAT_SELFTEST)/link.txt
+	! $(FLAT_CASE) QUAD_PARASITICS=$(FLAT_SELFTEST)/quad_partial WORK=$(FLAT_SELFTEST)/partial $(FLAT_STA) \
+	  > $(FLAT_SELFTEST)/partial.txt
+	cat $(FLAT_SELFTEST)/partial.txt
+	grep -q "MISS parasitics: func slow: 4 loaded nets have no parasitics" $(FLAT_SELFTEST)/partial.txt
+	! $(FLAT_CASE) QUAD_NETLIST=$(FLAT_SELFTEST)/bcr_quad_wire.v QUAD_PARASITICS=$(FLAT_SELFTEST)/quad_wire \
+	  WORK=$(FLAT_SELFTEST)/wire $(FLAT_STA) > $(FLAT_SELFTEST)/wire.txt
+	cat $(FLAT_SELFTEST)/wire.txt
+	grep -q "MISS parasitics: func slow: 2 partition ports are joined to another port by wire alone" $(FLAT_SELFTEST)/wire.txt
+	@echo "flat-timing-selftest: 6 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # Wire allowances of the partition budgets
@@ -133,6 +196,78 @@ bench:
 	echo "bench: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------------------
+# LEVEL picks the level; the top links the partition's netlist, so that
+# chains 0 to 15 shift through the partitions as well.
+SCAN_LEVEL ?= bcr_quad
+SCAN_DIR ?= build/scan_sim
+SCAN_NETLIST ?= build/$(SCAN_LEVEL)/final.v
+SCAN_CHAINS ?= build/$(SCAN_LEVEL)/scan_chains.txt
+SCAN_QUAD_NETLIST ?= build/bcr_quad/final.v
+SCAN_QUAD_CHAINS ?= build/bcr_quad/scan_chains.txt
+SCAN_PARTITION = $(if $(filter skathi_bcr,$(SCAN_LEVEL)),--partition-netlist $(SCAN_QUAD_NETLIST) --partition-chains $(SCAN_QUAD_CHAINS))
+
+.PHONY: scan-sim scan-sim-selftest
+scan-sim:
+	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_PARTITION) --work $(SCAN_DIR)/$(SCAN_LEVEL)
+
+# the partition passes whole, and with one scan input cut fails on that chain alone
+scan-sim-selftest:
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift_sim.py $(SCAN_QUAD_NETLIST) $(SCAN_QUAD_CHAINS) --work $(SCAN_DIR)/bcr_quad
+	! python3 scripts/scan_shift_sim.py $(SCAN_QUAD_NETLIST) $(SCAN_QUAD_CHAINS) \
+	  --break tests/cases/scan/broken_chain.txt --work $(SCAN_DIR)/bcr_quad_break > $(SCAN_DIR)/break.txt
+	cat $(SCAN_DIR)/break.txt
+	grep -q "^chain2: .*: FAIL" $(SCAN_DIR)/break.txt
+	grep -q "^scan-shift: 3 chains passed, 1 failed" $(SCAN_DIR)/break.txt
+	@echo "scan-sim-selftest: 2 passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# Four-state reset simulation
+# ---------------------------------------------------------------------------
+RESET_SIM_DIR = build/reset_sim
+
+.PHONY: reset-sim reset-sim-selftest
+reset-sim:
+	bash scripts/reset_sim.sh --out $(RESET_SIM_DIR)
+
+# the clean copy must pass, and each patched copy must fail on the outputs it names
+reset-sim-selftest:
+	bash scripts/reset_sim.sh --selftest --out $(RESET_SIM_DIR)
+
+# ---------------------------------------------------------------------------
+# Full rebuild and sign-off
+# ---------------------------------------------------------------------------
+# Every level from synthesis to GDS and its views, then the sign-off command on
+# the partition and the top, then the project's own scripts. Each step runs
+# even when an earlier one failed, and the summary counts them.
+SIGNOFF_DIR = build/signoff_all
+
+.PHONY: signoff
+signoff:
+	mkdir -p $(SIGNOFF_DIR)
+	@start=$$(date +%s); passed=0; failed=0; \
+	step() { name=$$1; shift; echo "== signoff: $$name"; \
+	  if "$$@" > $(SIGNOFF_DIR)/$$name.log 2>&1; then passed=$$((passed+1)); echo "signoff $$name: pass"; \
+	  else failed=$$((failed+1)); echo "signoff $$name: FAIL"; tail -n 20 $(SIGNOFF_DIR)/$$name.log; fi; \
+	  tail -n 1 $(SIGNOFF_DIR)/$$name.log; }; \
+	step quad-flow $(MAKE) quad-gds quad-final_report quad-abstract; \
+	step quad-signoff signoff run signoff/bcr_quad.toml; \
+	step top-flow $(MAKE) top-gds top-final_report; \
+	step top-signoff signoff run signoff/skathi_bcr.toml; \
+	step quad-floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=bcr_quad FLOORPLAN_ODB=build/bcr_quad/final.odb; \
+	step top-floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=skathi_bcr FLOORPLAN_ODB=build/skathi_bcr/final.odb; \
+	step quad-clock-tree $(MAKE) check-clock-tree LEVEL=bcr_quad CLOCK_TREE_ODB=build/bcr_quad/final.odb; \
+	step top-clock-tree $(MAKE) check-clock-tree LEVEL=skathi_bcr CLOCK_TREE_ODB=build/skathi_bcr/final.odb; \
+	step flat-timing $(MAKE) flat-timing; \
+	step reset-sim $(MAKE) reset-sim; \
+	step quad-scan-sim $(MAKE) scan-sim SCAN_LEVEL=bcr_quad; \
+	step top-scan-sim $(MAKE) scan-sim SCAN_LEVEL=skathi_bcr; \
+	step scan-sim-selftest $(MAKE) scan-sim-selftest; \
+	echo "signoff: $$passed passed, $$failed failed in $$(( ($$(date +%s) - start) / 60 )) min"; test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 CI_DIR = build/ci
@@ -149,12 +284,17 @@ ci:
 	  if "$$@" > $(CI_DIR)/$$name.log 2>&1; then passed=$$((passed+1)); echo "ci $$name: pass"; \
 	  else failed=$$((failed+1)); echo "ci $$name: FAIL"; tail -n 30 $(CI_DIR)/$$name.log; fi; }; \
 	step lock signoff lock; \
-	step function signoff run signoff/skathi_bcr.toml --only lock,design,bench,mutants --out build/signoff/ci_function; \
+	step function signoff run signoff/skathi_bcr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function; \
+	step quad-coverage signoff run signoff/bcr_quad.toml --only coverage --out build/signoff/ci_quad_coverage; \
 	step prefetch-proof $(MAKE) prefetch-proof; \
+	step reset-sim $(MAKE) reset-sim; \
+	step reset-sim-selftest $(MAKE) reset-sim-selftest; \
 	step quad-place $(MAKE) quad-report; \
 	step floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=bcr_quad; \
 	step floorplan-selftest $(MAKE) check-floorplan-selftest; \
+	step clock-tree-selftest $(MAKE) check-clock-tree-selftest; \
+	step flat-timing-selftest $(MAKE) flat-timing-selftest; \
 	step early-quad signoff run signoff/bcr_quad.toml --early build/bcr_quad/detail_place.odb --out build/signoff/ci_early_quad; \
-	step top-synth $(MAKE) quad-abstract top-synth; \
+	step top-synth $(MAKE) quad-abstract top-synth ABSTRACT_SOURCE=detail_place; \
 	step early-top signoff run signoff/skathi_bcr.toml --early build/skathi_bcr/synth.v --out build/signoff/ci_early_top; \
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -102,13 +102,16 @@ set_output_delay {*}$core -max 5.9 [bus_bits up_lane_phase 0 43]
 set_output_delay {*}$core -max 4.795 [bus_bits up_lane_phase 44 87]
 
 # scan chains: own chains and the south neighbour's, passed through
+# Every chain ends on a lockup latch that opens at the falling edge, so the
+# chain ends leave the partition half a cycle late. Only shift reads them,
+# and the budgets below are the ones that a half-cycle launch meets.
 set_input_delay {*}$core -min 0.0 [get_ports {up_scan_in dn_scan_in}]
 set_input_delay {*}$core -max 3.6 [get_ports up_scan_in]
-set_input_delay {*}$core -max 2.6 [get_ports dn_scan_in]
+set_input_delay {*}$core -max 5.5 [get_ports dn_scan_in]
 set_output_delay {*}$core -min 0.0 [get_ports {up_scan_out dn_scan_out}]
 set_output_delay {*}$core -max 3.795 [get_ports dn_scan_out]
-set_output_delay {*}$core -max 5.9 [bus_bits up_scan_out 0 3]
-set_output_delay {*}$core -max 4.795 [bus_bits up_scan_out 4 7]
+set_output_delay {*}$core -max 2.0 [bus_bits up_scan_out 0 3]
+set_output_delay {*}$core -max 1.0 [bus_bits up_scan_out 4 7]
 
 # scan control from the tester
 # Sign-off holds both by case analysis. The flow's reading leaves them free,

@@ -86,19 +86,24 @@ set_output_delay {*}$ring -max 20.0 [get_ports ring_out]
 
 # scan chains: 0 to 18 on core_clk, 19 on ring_clk; the tester's budget is
 # wider in shift
+# Every chain ends on a lockup latch that opens at the falling edge. Only the
+# tester reads scan_out, and only in shift, so the functional reading gives
+# the outputs a budget that a half-cycle launch meets.
 if {$shift} {
-    set scan_budget 10.0
+    set scan_in_budget 10.0
+    set scan_out_budget 10.0
 } else {
-    set scan_budget 4.5
+    set scan_in_budget 4.5
+    set scan_out_budget 1.0
 }
 set_input_delay {*}$core -min 0.0 [bus_bits scan_in 0 18]
-set_input_delay {*}$core -max $scan_budget [bus_bits scan_in 0 18]
+set_input_delay {*}$core -max $scan_in_budget [bus_bits scan_in 0 18]
 set_output_delay {*}$core -min 0.0 [bus_bits scan_out 0 18]
-set_output_delay {*}$core -max $scan_budget [bus_bits scan_out 0 18]
+set_output_delay {*}$core -max $scan_out_budget [bus_bits scan_out 0 18]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[19]}]
-set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$ring -max $scan_in_budget [get_ports {scan_in[19]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[19]}]
-set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$ring -max $scan_out_budget [get_ports {scan_out[19]}]
 
 # scan control from the tester
 # Sign-off holds both by case analysis. The flow's reading leaves them free,

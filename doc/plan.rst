@@ -204,7 +204,12 @@ clock pins about 1.0 ns ahead of the logic:
   the advance.
 
 ``A_BM`` is tied high, because every write stores the whole record. The advance is
-built with the clock tree, which no run has reached yet.
+built with the clock tree. The SRAM clock pins are kept off the register tree and
+hang on one sg13g2_buf_16 in the middle of the partition, driven straight from the
+port, while the register tree has eight or nine levels of buffers. Run C1 measured
+1.04 ns at the slow corner (SRAM pins at 0.59 ns, register mean 1.63 ns) and
+0.46 ns at the fast corner, where hold repair adds the buffers that the smaller
+advance leaves.
 
 Modes, scan and clock gating
 ----------------------------
@@ -247,17 +252,26 @@ cells after scan replacement at 52.8%:
 
 The two "lo" SRAMs sit side by side along the north edge in R0 with their pins facing
 south, and the two "hi" SRAMs along the south edge, flipped (MX), with their pins
-facing north. Each SRAM is 784.48 x 191.34 um, and the two strips take 1,668.96 um of
-the width with a 100.96 um gap between the macros of a strip. The gap carries the
+facing north. Each SRAM is 784.48 x 191.34 um, and the two strips take 1,728.96 um of
+the width with a 160 um gap between the macros of a strip. The gap carries the
 clock pin, the cascade and most ``up_*`` and ``dn_*`` pins. The band between the strips
 holds the four lane bands, local lane 0 at the north, each a west-to-east pipeline. The
 log logic lies along each strip's pin edge.
 
-The 2:1 outline leaves 124.32 um at each end beside the strips. About 1,000
+The 2:1 outline leaves about 94 um at each end beside the strips. About 1,000
 timestamp, feedthrough and recovered-timing pins sit on the west and east edges, and
-the end margins give their port registers and the feedthrough repeaters room beside
-the pins over the full height. The middle gap only has to carry the 133 cascade pins,
-which fit at a 0.48 um pitch.
+the end margins give their port registers and the feedthrough buffers room beside
+the pins over the full height. The gap was first 100 um, where the 133 cascade pins
+fit at a 0.48 um pitch, but the south gap then overflowed in global route (run G1):
+the pins, the capture registers of the south neighbour's read data and the wires
+down the gap needed more tracks than it had.
+
+Every feedthrough of the partition (``thru_*``, the window bus, the scan and
+lane-phase pass-throughs) has a sg13g2_buf_4 at each end. Where a pin lies over an
+SRAM strip, its buffer sits at the strip's inner edge in line with the pin, so the
+wire runs straight. The south neighbour's lane phases pass on one TopMetal1 track
+each (``dn_lane_phase`` bit i below ``up_lane_phase`` bit i + 44), because a jog over
+the SRAM strip finds no free Metal5 there.
 
 ==========  ===========================================================  ======
 Edge        Pins and layers                                              Count

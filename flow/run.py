@@ -46,26 +46,53 @@ def top_settings():
     }
 
 
-def openroad_stage(level, script, design_scripts=()):
+def openroad_stage(level, script, design_scripts=(), shared_scripts=()):
     own = [os.path.join(FLOW, level, name) for name in design_scripts]
+    shared = [os.path.join(SCRIPTS, name) for name in shared_scripts]
     return {"kind": "openroad", "script": os.path.join(SCRIPTS, script),
-            "files": COMMON + [os.path.join(SCRIPTS, script), os.path.join(FLOW, level, "plan.tcl")] + own}
+            "files": COMMON + [os.path.join(SCRIPTS, script), os.path.join(FLOW, level, "plan.tcl")] + own + shared}
 
 
 def stages(level):
-    plan = [("synth", {"kind": "synth", "files": [os.path.join(FLOW, level, "config.mk")]}),
-            ("floorplan", openroad_stage(level, "floorplan.tcl", ["floorplan.tcl"])),
-            ("pins", openroad_stage(level, "pins.tcl", ["pins.tcl"])),
-            ("pdn", openroad_stage(level, "pdn.tcl", ["pdn.tcl"])),
-            ("global_place", openroad_stage(level, "global_place.tcl")),
-            ("repair", openroad_stage(level, "repair.tcl")),
-            ("detail_place", openroad_stage(level, "detail_place.tcl")),
-            ("report", openroad_stage(level, "report.tcl"))]
+    """Each stage as (name, after, settings); a stage starts from the database of the one after which it runs."""
+    plan = [("synth", None, {"kind": "synth", "files": [os.path.join(FLOW, level, "config.mk")]}),
+            ("floorplan", "synth", openroad_stage(level, "floorplan.tcl", ["floorplan.tcl"])),
+            ("pins", "floorplan", openroad_stage(level, "pins.tcl", ["pins.tcl"])),
+            ("pdn", "pins", openroad_stage(level, "pdn.tcl", ["pdn.tcl"])),
+            ("global_place", "pdn", openroad_stage(level, "global_place.tcl")),
+            ("scan", "global_place", openroad_stage(level, "scan.tcl")),
+            ("repair", "scan", openroad_stage(level, "repair.tcl", shared_scripts=["feedthrough.tcl"])),
+            ("detail_place", "repair", openroad_stage(level, "detail_place.tcl")),
+            ("report", "detail_place", openroad_stage(level, "report.tcl")),
+            ("cts", "detail_place", openroad_stage(level, "cts.tcl")),
+            ("global_route", "cts", openroad_stage(level, "global_route.tcl",
+                                                  ["route_preparation.tcl"] if level == "bcr_quad" else [])),
+            ("detail_route", "global_route", openroad_stage(level, "detail_route.tcl")),
+            ("final", "detail_route", openroad_stage(level, "final.tcl")),
+            ("final_report", "final", openroad_stage(level, "final_report.tcl"))]
+    gds = {"kind": "gds", "files": [os.path.join(SCRIPTS, "gds.sh")]}
+    plan.append(("gds", "final", gds))
     if level == "bcr_quad":
+        # The hand-off views come from the routed partition. CI, which stops
+        # at placement, takes them from the placed one (ABSTRACT_SOURCE).
+        source = os.environ.get("ABSTRACT_SOURCE", "final")
         abstract = openroad_stage(level, "abstract.tcl")
         abstract["files"].append(os.path.join(SCRIPTS, "abstract_lib.tcl"))
-        plan.append(("abstract", abstract))
+        abstract["source"] = source
+        plan.append(("abstract", source, abstract))
     return plan
+
+
+def chain_to(plan, target):
+    """The stages that lead to target, first to last."""
+    by_name = {name: (after, stage) for name, after, stage in plan}
+    chain = []
+    name = target
+    while name is not None:
+        after, stage = by_name[name]
+        chain.insert(0, (name, after, stage))
+        name = after
+    return chain
 
 
 def file_digest(path, digest):
@@ -79,6 +106,8 @@ def file_digest(path, digest):
 def stamp_of(level, name, stage, upstream, settings):
     digest = hashlib.sha256()
     digest.update(f"{level}/{name}/{upstream}".encode())
+    if "source" in stage:
+        digest.update(f"/{stage['source']}".encode())
     for path in stage["files"] + settings["verilog"] + [settings["sdc"]]:
         file_digest(path, digest)
     with open(os.path.join(KIT_DIR, "kit.stamp"), "rb") as handle:
@@ -125,6 +154,9 @@ def run_synth(level, settings, env):
 def run_stage(level, name, stage, settings, env):
     if stage["kind"] == "synth":
         return run_synth(level, settings, env)
+    if stage["kind"] == "gds":
+        log = os.path.join(BUILD, level, f"{name}.log")
+        return run_logged([stage["files"][0]], log, env)
     env = dict(env, STAGE=name, SDC_PATH=settings["sdc"])
     log = os.path.join(BUILD, level, f"{name}.log")
     return run_logged(["openroad", "-exit", "-no_init", "-threads", env["NUM_CORES"], stage["script"]], log, env)
@@ -141,7 +173,7 @@ def main():
         subprocess.run([os.path.join(FLOW, "setup_kit.sh")], check=True)
 
     plan = stages(args.level)
-    names = [name for name, _ in plan]
+    names = [name for name, _, _ in plan]
     if args.stage not in names:
         sys.exit(f"run: {args.level} has no stage {args.stage} ({' '.join(names)})")
     settings = quad_settings() if args.level == "bcr_quad" else top_settings()
@@ -151,9 +183,9 @@ def main():
                KIT_DIR=KIT_DIR, NUM_CORES=os.environ.get("NUM_CORES", "4"), TMPDIR="/tmp",
                QT_QPA_PLATFORM="offscreen")
 
-    upstream = ""
-    for name, stage in plan[:names.index(args.stage) + 1]:
-        stamp = stamp_of(args.level, name, stage, upstream, settings)
+    stamps = {None: ""}
+    for name, after, stage in chain_to(plan, args.stage):
+        stamp = stamp_of(args.level, name, stage, stamps[after], settings)
         stamp_path = os.path.join(level_dir, f"{name}.stamp")
         done = os.path.exists(stamp_path) and open(stamp_path).read() == stamp
         if done and not (args.force and name == args.stage):
@@ -161,13 +193,13 @@ def main():
         else:
             if os.path.exists(stamp_path):
                 os.remove(stamp_path)
-            code, elapsed = run_stage(args.level, name, stage, settings, env)
+            code, elapsed = run_stage(args.level, name, stage, settings, dict(env, PREVIOUS_STAGE=after or ""))
             print(f"run: {args.level} {name} {'failed' if code else 'done'} in {elapsed:.0f} s", flush=True)
             if code:
                 sys.exit(code)
             with open(stamp_path, "w") as handle:
                 handle.write(stamp)
-        upstream = stamp
+        stamps[name] = stamp
 
 
 if __name__ == "__main__":

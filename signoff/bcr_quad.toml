@@ -18,6 +18,13 @@ sdc = ["constraints/bcr_quad.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The SRAM Liberty gives every output a capacitance limit of 6.4e-14 pF, which
+# is 64 fF written in farads. No net meets it, so the read data pins are held
+# to the SDC's limits and their tables' range instead.
+[[timing.macro_pin]]
+name = ["u_log/log_*/u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty states the output capacitance limit in farads under a pF unit"
+
 # ports: every budget counts from the mean clock arrival at the registers
 [[timing.port]]
 name = "*"
@@ -62,11 +69,16 @@ input_ns = [0.0, 2.6]
 name = ["up_reg_out_*", "up_rd_rvalid", "up_rd_rdata", "dn_reg_out_*", "dn_rd_req", "dn_rd_half", "dn_rd_slot"]
 output_ns = [0.0, 5.9]
 
-# lane phases and scan outputs: bits 43:0 and 3:0 are the partition's own and
-# are held to 5.9 ns in the SDC, the upper bits pass the south neighbour's on
+# lane phases: bits 43:0 are the partition's own and are held to 5.9 ns in
+# the SDC, the upper bits pass the south neighbour's on
 [[timing.port]]
-name = ["up_lane_phase", "up_scan_out"]
+name = ["up_lane_phase"]
 output_ns = [0.0, 4.795]
+
+# scan chains end on lockup latches that open at the falling edge
+[[timing.port]]
+name = ["up_scan_out"]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["up_scan_in"]
@@ -74,7 +86,7 @@ input_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = ["dn_scan_in"]
-input_ns = [0.0, 2.6]
+input_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["dn_scan_out"]
@@ -99,3 +111,10 @@ hold = { scan_en = 0 }
 ports = ["up_scan_*", "dn_scan_*"]
 stage = "layout"
 reason = "scan flops and chains are stitched in the flow after floorplan; the RTL ties the scan outputs low"
+
+# Lockup latches of the scan chains: one where a chain moves to another
+# clock branch and one at every chain end, open while the clock is low
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches added by the scan stage, RESET_B tied high"

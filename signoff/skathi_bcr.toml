@@ -31,10 +31,11 @@ name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 
+# chains end on lockup latches that open at the falling edge
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["scan_in*"]
@@ -106,3 +107,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched in the flow after floorplan; the RTL ties scan_out low"
+
+# Lockup latches of the scan chains: one where a chain moves to another
+# clock branch and one at every chain end, open while the clock is low
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches added by the scan stage, RESET_B tied high"

@@ -114,12 +114,14 @@ foreach name $gap_pins {
 }
 puts [format "gap pins: %d at a pitch of %.2f um" [llength $gap_pins] $gap_pitch]
 
-# lane phases on TopMetal1 over the east strip; the south neighbour's bits run
-# straight through beside the own ones
+# lane phases on TopMetal1 over the east strip. The south neighbour's bits
+# pass straight through on one track each, dn_lane_phase bit i below
+# up_lane_phase bit i + 44, because a jog over the SRAM finds no room on
+# Metal5. The top makes the two-track jog in the channel.
 set track [expr { int(ceil(([um [$east_sram xMin]] + $sram_halo - 1.64) / 2.28)) }]
 for { set i 0 } { $i < 44 } { incr i } {
   set x [expr { 1.64 + ($track + 4 * $i) * 2.28 }]
   put_pin "up_lane_phase\[$i\]" TopMetal1 $x $die_h
-  put_pin "dn_lane_phase\[$i\]" TopMetal1 $x 0
   put_pin "up_lane_phase\[[expr { $i + 44 }]\]" TopMetal1 [expr { $x + 2 * 2.28 }] $die_h
+  put_pin "dn_lane_phase\[$i\]" TopMetal1 [expr { $x + 2 * 2.28 }] 0
 }

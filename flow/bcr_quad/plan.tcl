@@ -2,7 +2,7 @@
 set utilization 0.53
 set aspect 2.0
 set outline_estimate { 1930 965 }
-set sram_gap 100.0
+set sram_gap 160.0
 set sram_halo 10.0
 set lanes 4
 
@@ -21,3 +21,17 @@ set sram_strap_pitch 12.0
 
 # placement
 set place_density 0.62
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+
+# repair margins from the tree on
+set setup_margin 0.05
+set hold_margin 0.05
+
+# routing: the clock stays off Metal2, which carries most pin access
+set clock_layers Metal3-Metal5
+set route_adjustments { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.0 }
+set level_route_preparation route_preparation.tcl

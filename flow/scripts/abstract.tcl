@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 
 # The model would count the SDC's input driver into every arc, the clock's
 # too, and the top brings its own drivers, so the SDC is read without it.
-read_db $level_dir/detail_place.odb
+read_db $level_dir/$::env(PREVIOUS_STAGE).odb
 read_views
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell { args } {}

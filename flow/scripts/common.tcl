@@ -17,21 +17,37 @@ proc snap { value step } {
   return [expr { round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0 }]
 }
 
-# slow corner only: synthesis and the placed timing are judged there
-proc read_views { } {
-  global kit_dir sram level build_dir
-  read_liberty $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $kit_dir/lib/${sram}_slow_1p08V_125C.lib
-  if { $level eq "skathi_bcr" } {
-    read_liberty $build_dir/bcr_quad/abstract/bcr_quad_slow.lib
+array set stdcell_lib { slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C }
+array set sram_lib { slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C }
+
+# Placement is judged at the slow corner alone. From the clock tree on, the
+# stages load slow and fast together, so that hold is repaired where it binds.
+proc read_views { { corners slow } } {
+  global kit_dir sram level build_dir stdcell_lib sram_lib
+  if { [llength $corners] > 1 } {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set scene [expr { [llength $corners] > 1 ? [list -corner $corner] : {} }]
+    read_liberty {*}$scene $kit_dir/lib/sg13g2_stdcell_$stdcell_lib($corner).lib
+    read_liberty {*}$scene $kit_dir/lib/${sram}_$sram_lib($corner).lib
+    if { $level eq "skathi_bcr" } {
+      read_liberty {*}$scene $build_dir/bcr_quad/abstract/bcr_quad_$corner.lib
+    }
   }
 }
 
-proc load_stage { name } {
+# After the tree the SDC is read with the clocks propagated, so that the port
+# budgets count from the registers' mean clock arrival.
+proc load_stage { name { corners slow } { tree_built 0 } } {
   global level_dir
   read_db $level_dir/$name.odb
-  read_views
+  read_views $corners
+  set ::clock_tree_built $tree_built
   read_constraints $::env(SDC_PATH)
+  if { $tree_built } {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(KIT_DIR)/setRC.tcl
   set_routing_layers -signal $::signal_layers
 }
@@ -95,3 +111,40 @@ proc report_stage_time { } {
 }
 
 set stage_start [clock seconds]
+
+# Legal placement with a cell's width of room on each side. Buffers that a
+# repair or the tree put over a macro must be able to reach the nearest row.
+proc legalize { } {
+  set die [[ord::get_db_block] getDieArea]
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement [list [expr { int([um [$die dx]]) }] [expr { int([um [$die dy]]) }]]
+  set_placement_padding -global -left 0 -right 0
+}
+
+# repair_timing strings rebuffer chains of buf_1 on side paths, which cost
+# far more than they gain once legalized. Chained ones are taken out again.
+proc remove_rebuffer_chains { } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match *rebuffer* [$inst getName]] } {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if { $driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]] } {
+      lappend names [$inst getName] [[$driver getInst] getName]
+    }
+  }
+  set names [lsort -unique $names]
+  puts "rebuffer chains: [llength $names] buffers removed"
+  # remove_buffers with no names strips every buffer, the clock tree too
+  if { [llength $names] > 0 } {
+    remove_buffers {*}$names
+  }
+}
+
+# setup repair without new rebuffer chains
+proc repair_setup { margin } {
+  repair_timing -setup -repair_tns 100 -setup_margin $margin
+  remove_rebuffer_chains
+  repair_timing -setup -repair_tns 100 -setup_margin $margin -sequence "unbuffer,sizeup,swap,clone,split"
+}

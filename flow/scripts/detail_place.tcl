@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
-load_stage repair
+load_stage $::env(PREVIOUS_STAGE)
 
 # repeaters that repair put over a macro must reach the nearest free row
 set die [[ord::get_db_block] getDieArea]

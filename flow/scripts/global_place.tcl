@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
-load_stage pdn
+load_stage $::env(PREVIOUS_STAGE)
 
 # wirelength only: the timing-driven mode fails on IHP with scan flops
 global_placement -density $place_density -pad_left 1 -pad_right 1

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
-load_stage pins
+load_stage $::env(PREVIOUS_STAGE)
 
 source $flow_dir/$level/pdn.tcl
 pdngen

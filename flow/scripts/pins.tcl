@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
-load_stage floorplan
+load_stage $::env(PREVIOUS_STAGE)
 
 set block [ord::get_db_block]
 set die [$block getDieArea]

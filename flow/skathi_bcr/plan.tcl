@@ -21,3 +21,16 @@ set strap_offset 13.6
 
 # placement
 set place_density 0.6
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+
+# repair margins from the tree on
+set setup_margin 0.05
+set hold_margin 0.05
+
+# routing
+set clock_layers Metal3-Metal5
+set route_adjustments { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.0 TopMetal2 0.0 }

@@ -1,0 +1,24 @@
+source $::env(FLOW_DIR)/scripts/common.tcl
+load_stage $::env(PREVIOUS_STAGE) { slow fast } 1
+
+# Fill goes in before detailed routing, which then routes around it. Decap
+# cells stay out: their Metal1 breaks spacing to routed wires.
+filler_placement { sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 }
+check_placement -verbose
+global_connect
+
+detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+# antennas left after routing
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 3 } {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  detailed_route -output_drc $level_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr antenna_rounds
+}
+check_antennas -report_file $level_dir/antennas.rpt
+global_connect
+
+save_stage detail_route
+report_stage_time
