@@ -168,6 +168,16 @@ Scan chains 0 to 3 are those of ``u_quad_nw``, 4 to 7 of ``u_quad_sw``,
 ``scan_out`` bit is low, and the south partitions' chains are wired through
 their north neighbours as the partition ports below show.
 
+In shift (``scan_en`` and ``test_mode`` high, both clocks at 50 ns) every chain
+ends on a lockup latch that is open while its clock is low. A bit therefore
+reaches ``scan_out`` half a cycle after the rising edge that shifts it, and the
+tester samples ``scan_out`` before the next rising edge. Latches do not add a
+shift cycle: a chain of N flip-flops shows the bit at ``scan_in`` on ``scan_out``
+after N rising edges. Chain lengths are written by the flow to
+``build/LEVEL/scan_chains.txt``. The partition's chains are 1,110 or 1,111
+flip-flops long, and the top's own chains 16 to 18 are 736 long and chain 19 is 72
+(run S2 in runs/).
+
 Latencies
 ---------
 

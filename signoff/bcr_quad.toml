@@ -2,6 +2,9 @@
 include = "signoff/bcr_quad.limits.toml"
 design = "designs/bcr_quad.json"
 
+# a full-size level: every tool gets 3 times its usual time-out
+patience = 3
+
 [files]
 synth = "build/bcr_quad/synth.v"
 odb = "build/bcr_quad/final.odb"

@@ -2,6 +2,9 @@
 include = "signoff/skathi_bcr.limits.toml"
 design = "designs/skathi_bcr.json"
 
+# a full-size level: every tool gets 4 times its usual time-out
+patience = 4
+
 [files]
 synth = "build/skathi_bcr/synth.v"
 odb = "build/skathi_bcr/final.odb"

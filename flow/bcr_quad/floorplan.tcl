@@ -76,6 +76,23 @@ foreach inst [instances_of $sram] {
     [expr { min($core_y1, [um [$box yMax]] + $sram_halo) }]]
 }
 
+# The end pockets beside the strips reach the lane bands only past the SRAM
+# corners, and over an SRAM only Metal5 is free, so they take no cells. With
+# a partial blockage of 30% there, detailed placement moved cells up to
+# 460 um (run G2).
+set core_mid_x [expr { ($core_x0 + $core_x1) / 2 }]
+foreach inst [instances_of $sram] {
+  set box [$inst getBBox]
+  set y0 [expr { max($core_y0, [um [$box yMin]] - $sram_halo) }]
+  set y1 [expr { min($core_y1, [um [$box yMax]] + $sram_halo) }]
+  if { [um [$box xMax]] < $core_mid_x } {
+    set pocket [list $core_x0 $y0 [expr { [um [$box xMin]] - $sram_halo }] $y1]
+  } else {
+    set pocket [list [expr { [um [$box xMax]] + $sram_halo }] $y0 $core_x1 $y1]
+  }
+  create_blockage -region $pocket
+}
+
 # lane bands, lane 0 north
 set band_y1 [expr { $core_y1 - $sram_h - $sram_halo }]
 set band_y0 [expr { $core_y0 + $sram_h + $sram_halo }]

@@ -117,11 +117,30 @@ puts [format "gap pins: %d at a pitch of %.2f um" [llength $gap_pins] $gap_pitch
 # lane phases on TopMetal1 over the east strip. The south neighbour's bits
 # pass straight through on one track each, dn_lane_phase bit i below
 # up_lane_phase bit i + 44, because a jog over the SRAM finds no room on
-# Metal5. The top makes the two-track jog in the channel.
+# Metal5. The top makes the two-track jog in the channel. Pins stay on every
+# other track and off the tracks beside the TopMetal1 supply straps, which
+# would push their wires into such a jog.
+proc strap_free { x } {
+  global margin_x strap_offset strap_pitch strap_width
+  set centre [expr { $margin_x + $strap_offset }]
+  set half_pitch [expr { $strap_pitch / 2 }]
+  set nearest [expr { $centre + round(($x - $centre) / $half_pitch) * $half_pitch }]
+  return [expr { abs($x - $nearest) > $strap_width / 2 + 0.82 + 1.64 }]
+}
+proc next_track { track } {
+  while { ![strap_free [expr { 1.64 + $track * 2.28 }]] } {
+    incr track
+  }
+  return $track
+}
 set track [expr { int(ceil(([um [$east_sram xMin]] + $sram_halo - 1.64) / 2.28)) }]
 for { set i 0 } { $i < 44 } { incr i } {
-  set x [expr { 1.64 + ($track + 4 * $i) * 2.28 }]
-  put_pin "up_lane_phase\[$i\]" TopMetal1 $x $die_h
-  put_pin "up_lane_phase\[[expr { $i + 44 }]\]" TopMetal1 [expr { $x + 2 * 2.28 }] $die_h
-  put_pin "dn_lane_phase\[$i\]" TopMetal1 [expr { $x + 2 * 2.28 }] 0
+  set track [next_track $track]
+  set own_x [expr { 1.64 + $track * 2.28 }]
+  set track [next_track [expr { $track + 2 }]]
+  set pass_x [expr { 1.64 + $track * 2.28 }]
+  incr track 2
+  put_pin "up_lane_phase\[$i\]" TopMetal1 $own_x $die_h
+  put_pin "up_lane_phase\[[expr { $i + 44 }]\]" TopMetal1 $pass_x $die_h
+  put_pin "dn_lane_phase\[$i\]" TopMetal1 $pass_x 0
 }

@@ -33,5 +33,5 @@ set hold_margin 0.05
 
 # routing: the clock stays off Metal2, which carries most pin access
 set clock_layers Metal3-Metal5
-set route_adjustments { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.0 }
+set route_adjustments { Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 }
 set level_route_preparation route_preparation.tcl

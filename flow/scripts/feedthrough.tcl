@@ -64,3 +64,26 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 puts "feedthroughs buffered: $feedthroughs"
+
+# Port buffers over an SRAM strip
+# buffer_ports puts each port's buffer at its pin, and legalization would
+# push one that lies over an SRAM strip into the gap beside it, with a jog
+# over the strip. It goes to the strip's inner edge in line with the pin too.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lassign [buffer_site $bterm] x y
+  if { $y != max([$core yMin], min([$core yMax] - 3780, [$box yMin])) } {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "port buffers moved off the SRAM strips: $moved"

@@ -1,8 +1,26 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
 load_stage $::env(PREVIOUS_STAGE)
 
-# wirelength only: the timing-driven mode fails on IHP with scan flops
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# timing-driven, feedthroughs excepted
+# Nets from an input port straight to output ports are kept out of the
+# buffering that timing-driven placement does, because the repair stage
+# buffers them at their pins.
+set feedthrough_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]] == 0
+       && [llength [$net getBTerms]] > 1 } {
+    $net setDoNotTouch 1
+    lappend feedthrough_nets $net
+  }
+}
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
+foreach net $feedthrough_nets {
+  $net setDoNotTouch 0
+}
+
+# the buffers that timing-driven placement keeps have no supply connections yet
+global_connect
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

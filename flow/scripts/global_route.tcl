@@ -19,7 +19,7 @@ proc route_or_stop { args } {
     fail "global route: $message (database in $level_dir/global_route_failed.odb)"
   }
 }
-route_or_stop -congestion_iterations 40 -verbose
+route_or_stop -congestion_iterations 60 -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

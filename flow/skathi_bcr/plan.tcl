@@ -33,4 +33,4 @@ set hold_margin 0.05
 
 # routing
 set clock_layers Metal3-Metal5
-set route_adjustments { Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.0 TopMetal2 0.0 }
+set route_adjustments { Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0 }

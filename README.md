@@ -58,12 +58,22 @@ The project needs these tools, all installed on the build machine:
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: lock, design and bench checks with mutants, the prefetch proof, `bcr_quad` through global placement with the flow checks, `signoff run --early` on both levels, and the floorplan check with its self-test |
+| `make ci` | The test command: lock, design, bench, mutants and coverage at both levels, the prefetch proof, the reset simulation, `bcr_quad` through placement with the flow checks, the floorplan check, the self-tests of the own checks, and `signoff run --early` on both levels |
+| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary |
+| `make quad-STAGE`, `make top-STAGE` | One flow stage of a level and the stages before it that changed (`make help` lists them) |
+| `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC of both levels |
 | `make bench` | Builds and runs every testbench run with Verilator |
-| `make quad-report`, `make top-report` | Synthesis, floorplan, pins, power grid, placement and repair of a level |
-| `make quad-abstract` | LEF and slow-corner Liberty of the placed partition, for the top |
+| `make scan-sim SCAN_LEVEL=...` | Shift simulation through every scan chain of a level's final netlist |
+| `make reset-sim` | Four-state Icarus simulation: no control output unknown after reset |
+| `make flat-timing` | Both levels' final netlists and parasitics from the sign-off runs, timed flat in every mode and corner |
+| `make check-floorplan`, `make check-clock-tree` | Utilization, outline, channels, pin edges, layers, register skew, insertion delay and SRAM clock advance |
 | `make kit-withdrawn` | Shows that an instance of the withdrawn macro fails synthesis |
 | `make wire-delays` | The buffered-wire estimates that the partition budgets rest on |
+
+The views of a level are `build/LEVEL/final.gds`, `final.v`, `final.spef`, `final.sdc`
+and `final.def`; the partition's LEF and Liberty are in `build/bcr_quad/abstract/`.
+Every self-test of an own check (`make *-selftest`) runs it on a bad case that must
+fail.
 
 ## Documents
 
