@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is a run that decided something. WNS and TNS are setup slack at the slow
-corner (1.08 V, 125 C) with estimated wires after placement, scan flops and clock
-gates in, 5% OCV and 300 ps uncertainty. Hold, overflow and DRC need a clock tree
-and routing, which no run has reached yet.
+corner (1.08 V, 125 C), 5% OCV and 300 ps uncertainty, with estimated wires up to
+the clock tree and extracted ones after routing; hold is at the fast corner. Rows
+from the clock tree on carry the flow's reading, with the scan controls free;
+sign-off runs carry the tool's own figures per mode.
 
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
 Run    Level       Stage reached     WNS (ns)     TNS (ns)    Hold      Overflow  DRC    Cell area um2   Record
@@ -19,4 +20,9 @@ P3     bcr_quad    detailed place    -0.260       -2.688      not run   not run 
 P3     skathi_bcr  detailed place    -0.083       -0.274      not run   not run   no     273,084         p3_adder_tree.rst
 B1     skathi_bcr  RTL bench         n/a          n/a         n/a       n/a       n/a    n/a             b1_bench.rst
 B2     skathi_bcr  RTL mutants       n/a          n/a         n/a       n/a       n/a    n/a             b2_mutant_survivors.rst
+C1     bcr_quad    clock tree        -1.673       -19.839     +0.052    not run   no     n/a             c1_clock_tree.rst
+G1     bcr_quad    global route      n/a          n/a         n/a       187       no     n/a             g1_gap_congestion.rst
+G2     bcr_quad    global route      -0.863       -12.536     +0.052    123       no     n/a             g2_strap_tracks_and_pockets.rst
+G3     bcr_quad    global route      -2.438       -58.943     +0.049    159       no     n/a             g3_west_end.rst
+C2     bcr_quad    clock tree        +0.044       0.000       +0.048    not run   no     n/a             c2_legalize_without_padding.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

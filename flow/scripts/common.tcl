@@ -112,13 +112,13 @@ proc report_stage_time { } {
 
 set stage_start [clock seconds]
 
-# Legal placement with a cell's width of room on each side. Buffers that a
-# repair or the tree put over a macro must be able to reach the nearest row.
+# Legal placement of what a repair or the tree added. Buffers put over a
+# macro must be able to reach the nearest row. No padding here: the placed
+# cells keep the room that placement gave them, and new cells may use the
+# sites between them, so that nothing is pushed out of a crowded spot.
 proc legalize { } {
   set die [[ord::get_db_block] getDieArea]
-  set_placement_padding -global -left 1 -right 1
   detailed_placement -max_displacement [list [expr { int([um [$die dx]]) }] [expr { int([um [$die dy]]) }]]
-  set_placement_padding -global -left 0 -right 0
 }
 
 # repair_timing strings rebuffer chains of buf_1 on side paths, which cost

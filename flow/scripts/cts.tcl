@@ -20,7 +20,7 @@ foreach inst [instances_of $sram] {
 # tree
 # The kit's fanout limit of 8 holds on clock nets too, hence the leaf clusters.
 set_dont_use [get_lib_cells { */sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 }]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list { sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 } \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list { sg13g2_buf_4 sg13g2_buf_8 } \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets -dont_use_dummy_load
@@ -76,6 +76,13 @@ report_tns -digits 3
 # setup, then hold at both corners
 repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+legalize
+
+# Legalizing moves the cells that repair left in crowded spots, so we size
+# once more, which moves nothing, and legalize the few changed widths.
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -sequence "sizeup,swap"
 legalize
 check_placement -verbose
 global_connect
