@@ -221,6 +221,18 @@ their own (chain 19), and lockup latches go where a chain crosses a clock branch
 partition boundary. The south partitions' chains reach the north edge through their
 north neighbours.
 
+The flow's scan stage stitches the chains after global placement, in the placed
+order of each clock branch, so the chain wire stays short. Each domain's branches
+are laid end to end, the root branch first, and a ``sg13g2_dllrq_1`` lockup latch
+(open while the clock is low) goes at every change of branch and at every chain
+end. A chain never ends on a synchronizer's first stage, because the second stage
+follows the first in the order. In ``bcr_quad`` the 4,442 flip-flops on five clock
+branches make four chains of 1,110 or 1,111 with eight latches. Since the end latch
+passes a bit half a cycle after the shifting edge, the scan outputs' budgets are the
+ones that a half-cycle launch meets (``up_scan_out`` 1.0 and 2.0 ns,
+``dn_scan_in`` 5.5 ns, the block's ``scan_out`` 1.0 ns in the functional reading).
+Only shift uses those pins.
+
 Clock gates (``bcr_clock_gate`` on the kit's ``sg13g2_slgcp_1``) hold the configuration
 and snapshot registers, which are written rarely. Their test enable is ``scan_en`` or
 ``test_mode``, so every gate passes the clock in shift.
@@ -313,6 +325,30 @@ as 2.0% inside the partition and 1.0% in the top's grid, because the drops add a
 top's grid is thick metal only.
 
 Routing layers: the partition uses Metal1 to TopMetal1, the top up to TopMetal2.
+
+Physical flow
+~~~~~~~~~~~~~
+
+Each level runs the same stages (flow/run.py): synthesis in ORFS, then floorplan
+with scan replacement, pins, power grid, timing-driven global placement, scan
+stitching, repair, detailed placement, clock tree, global route, detailed route with
+fill, and the final views. A stage reruns only when the content of its inputs
+changed. A few choices are not the tools' defaults:
+
+- Global placement is timing-driven, which keeps each lane loop within a few hundred
+  microns. The feedthrough nets are kept out of its buffering, because the repair
+  stage buffers them at both ends.
+- Only detailed placement keeps a site of padding beside each cell. Every later
+  legalization places the tree's and the repairs' new cells in the free sites, so that
+  packed logic is not pushed away (run C2).
+- The tree has sg13g2_buf_4 and buf_8 in clusters of at most eight sinks, a buf_16
+  root and a repeater every 200 um, and the SRAM clock branch of its own.
+- Global route keeps 20% of Metal2 and 10% of Metal3 for pin access and detailed
+  routing, and must end with no overflow. Each partition input gets an antenna diode
+  at its first load, because the top sees the partition only through an abstract
+  without antenna figures.
+- Fill cells (no decap) are placed before detailed routing, which then routes
+  around them.
 
 Partition port budgets
 ----------------------
