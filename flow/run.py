@@ -53,6 +53,11 @@ def openroad_stage(level, script, design_scripts=(), shared_scripts=()):
             "files": COMMON + [os.path.join(SCRIPTS, script), os.path.join(FLOW, level, "plan.tcl")] + own + shared}
 
 
+def own_scripts(level, *names):
+    """Those of the named scripts that the level has."""
+    return [name for name in names if os.path.exists(os.path.join(FLOW, level, name))]
+
+
 def stages(level):
     """Each stage as (name, after, settings); a stage starts from the database of the one after which it runs."""
     plan = [("synth", None, {"kind": "synth", "files": [os.path.join(FLOW, level, "config.mk")]}),
@@ -64,9 +69,8 @@ def stages(level):
             ("repair", "scan", openroad_stage(level, "repair.tcl", shared_scripts=["feedthrough.tcl"])),
             ("detail_place", "repair", openroad_stage(level, "detail_place.tcl")),
             ("report", "detail_place", openroad_stage(level, "report.tcl")),
-            ("cts", "detail_place", openroad_stage(level, "cts.tcl")),
-            ("global_route", "cts", openroad_stage(level, "global_route.tcl",
-                                                  ["route_preparation.tcl"] if level == "bcr_quad" else [])),
+            ("cts", "detail_place", openroad_stage(level, "cts.tcl", own_scripts(level, "clock_branches.tcl", "channels.tcl"))),
+            ("global_route", "cts", openroad_stage(level, "global_route.tcl", own_scripts(level, "route_preparation.tcl", "channels.tcl"))),
             ("detail_route", "global_route", openroad_stage(level, "detail_route.tcl")),
             ("final", "detail_route", openroad_stage(level, "final.tcl")),
             ("final_report", "final", openroad_stage(level, "final_report.tcl"))]

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 set corner $::env(ABSTRACT_CORNER)
 
 set source $::env(PREVIOUS_STAGE)
-set routed [expr { $source eq "final" }]
+set tree_built [expr { $source in { cts global_route detail_route final } }]
 read_db $level_dir/$source.odb
 read_liberty $kit_dir/lib/sg13g2_stdcell_$stdcell_lib($corner).lib
 read_liberty $kit_dir/lib/${sram}_$sram_lib($corner).lib
@@ -14,19 +14,26 @@ read_liberty $kit_dir/lib/${sram}_$sram_lib($corner).lib
 # too, and the top brings its own drivers, so the SDC is read without it.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell { args } {}
-set ::clock_tree_built $routed
+set ::clock_tree_built $tree_built
 read_constraints $::env(SDC_PATH)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 
-# The routed partition is timed with its tree and extracted wires. A placed
-# one has no tree, so its registers are clocked ideally, as the top's are,
-# and the unbuffered clock net gets no wire.
-if { $routed } {
+# A partition with a tree is timed with it, and with its extracted wires once
+# routed, or the global route's or placement's estimate before. A placed one
+# has no tree, so its registers are clocked ideally, as the top's are, and the
+# unbuffered clock net gets no wire.
+if { $source eq "final" } {
   set_propagated_clock [all_clocks]
   read_spef $level_dir/final.spef
+} elseif { $source eq "global_route" } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+} elseif { $tree_built } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   set_wire_rc -clock -resistance 0 -capacitance 0
   estimate_parasitics -placement

@@ -17,6 +17,12 @@ foreach inst [instances_of $sram] {
   lappend sram_clock_pins $pin
 }
 
+# a level's own branches for other macro clock pins
+if { [info exists level_clock_branches] } {
+  source $flow_dir/$level/$level_clock_branches
+  detach_branch_pins
+}
+
 # tree
 # The kit's fanout limit of 8 holds on clock nets too, hence the leaf clusters.
 set_dont_use [get_lib_cells { */sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 }]
@@ -46,6 +52,9 @@ if { [llength $sram_clock_pins] > 0 } {
   set count [llength $sram_clock_pins]
   $sram_buffer setLocation [expr { $x_sum / $count }] [expr { $y_sum / $count }]
   $sram_buffer setPlacementStatus PLACED
+}
+if { [info exists level_clock_branches] } {
+  build_branches
 }
 global_connect
 legalize

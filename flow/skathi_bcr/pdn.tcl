@@ -22,3 +22,31 @@ add_pdn_connect -grid core -layers { TopMetal1 TopMetal2 }
 
 define_pdn_grid -name partitions -macro -cells bcr_quad -grid_over_boundary -voltage_domains CORE
 add_pdn_connect -grid partitions -layers { TopMetal1 TopMetal2 }
+
+# no TopMetal1 where the lane phases cross
+# The partition's lane-phase pins keep clear of its own TopMetal1 straps only.
+# Over their span the top leaves TopMetal1 out of the channel between the rows,
+# where each wire jogs two tracks, and out of the one above the north
+# partitions. The obstructions steer pdngen alone and are taken out before
+# global route (route_preparation.tcl).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr { round(4.0 * $dbu) }]
+foreach column { w e } {
+  set north [only_instance bcr_quad u_quad_n$column]
+  set south [only_instance bcr_quad u_quad_s$column]
+  set x0 [[$north getBBox] xMax]
+  set x1 [[$north getBBox] xMin]
+  foreach iterm [$north getITerms] {
+    if { [string match *_lane_phase* [[$iterm getMTerm] getName]] } {
+      set x0 [expr { min($x0, [[$iterm getBBox] xMin]) }]
+      set x1 [expr { max($x1, [[$iterm getBBox] xMax]) }]
+    }
+  }
+  set north_top [[$north getBBox] yMax]
+  foreach { y0 y1 } [list [[$south getBBox] yMax] [[$north getBBox] yMin] \
+                       $north_top [expr { $north_top + round($channel * $dbu) }]] {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+      [expr { $x0 - $clearance }] $y0 [expr { $x1 + $clearance }] $y1
+  }
+}

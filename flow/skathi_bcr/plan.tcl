@@ -4,6 +4,9 @@ set aspect 1.6
 set channel 20.16
 set strip_utilization 0.5
 set partition_halo 1.0
+# The shared port-buffer placement keeps this clearance round a macro. The
+# top has no SRAMs, and its macros are the partitions.
+set sram_halo $partition_halo
 
 # die to core, as in the partition
 set margin_x 4.8
@@ -22,10 +25,12 @@ set strap_offset 13.6
 # placement
 set place_density 0.6
 
-# clock tree
+# clock tree, and the partitions' clock branches
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+set level_clock_branches clock_branches.tcl
+set branch_spacing 300
 
 # repair margins from the tree on
 set setup_margin 0.05
@@ -34,3 +39,8 @@ set hold_margin 0.05
 # routing
 set clock_layers Metal3-Metal5
 set route_adjustments { Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0 }
+set level_route_preparation route_preparation.tcl
+
+# Channel feeds run on Metal4 and Metal5 at a quarter of the estimate's
+# resistance. At 600 um a sg13g2_buf_16 still gives about 0.2 ns of slew.
+set feed_spacing 600
