@@ -85,7 +85,9 @@ def read_netlist(path):
 
 
 def net_name(text):
-    return text.strip().lstrip("\\").strip()
+    # An escaped name such as \rec_phase[0] is a net of its own, not bit 0 of
+    # the port rec_phase, so the backslash stays.
+    return text.strip()
 
 
 def scan_source(netlist, net):

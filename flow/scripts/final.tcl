@@ -2,6 +2,20 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 load_stage $::env(PREVIOUS_STAGE) { slow fast } 1
 global_connect
 
+# Internal nets named like a port bit
+# write_verilog prints such a net's name bare, where it reads as the port's own
+# bit and shorts it to the port's buffer, so it gets a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if { $bterm ne "NULL" && [$bterm getNet] ne $net } {
+    $net rename "[$net getName]_internal"
+    incr renamed
+  }
+}
+puts "nets renamed apart from their ports: $renamed"
+
 # routed database first: extraction drops the router's patches
 save_stage final
 write_def $level_dir/final.def
