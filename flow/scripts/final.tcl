@@ -16,6 +16,16 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from their ports: $renamed"
 
+# Nets named like an instance, which Verilog does not allow in one scope
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # routed database first: extraction drops the router's patches
 save_stage final
 write_def $level_dir/final.def
