@@ -25,4 +25,7 @@ G1     bcr_quad    global route      n/a          n/a         n/a       187     
 G2     bcr_quad    global route      -0.863       -12.536     +0.052    123       no     n/a             g2_strap_tracks_and_pockets.rst
 G3     bcr_quad    global route      -2.438       -58.943     +0.049    159       no     n/a             g3_west_end.rst
 C2     bcr_quad    clock tree        +0.044       0.000       +0.048    not run   no     n/a             c2_legalize_without_padding.rst
+G4     bcr_quad    global route      -0.509       -2.187      +0.051    0         no     n/a             g4_partition_global_route.rst
+S2     both        scan simulation   n/a          n/a         n/a       n/a       n/a    n/a             s2_scan_chains.rst
+T1     skathi_bcr  global route      -0.150       -1.377      +0.081    0         no     n/a             t1_top_global_route.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

@@ -11,9 +11,14 @@ detailed_route -output_drc $level_dir/route_drc.rpt -output_maze $level_dir/maze
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 # antennas left after routing
+# The diodes need free sites, so the fill comes out for the repair and goes
+# back before the router mends the touched nets.
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  filler_placement { sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 }
+  global_connect
   detailed_route -output_drc $level_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }
