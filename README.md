@@ -9,36 +9,44 @@ adds per-burst edge counts and offsets into a read-modify-write log of 1,024
 slots. The block is four hardened `bcr_quad` partitions (four lanes and a log on
 four 512x64 SRAMs each) and the top level `skathi_bcr`.
 
-![skathi_bcr after placement](doc/images/skathi_bcr_placed.png)
+![skathi_bcr after global route](doc/images/skathi_bcr_global_route.png)
 
-The picture shows `skathi_bcr` after detailed placement (run P3 in runs/): the four
-partitions in the south, each with its two SRAM strips, and the top-level units in
-the north strip.
+The picture shows `skathi_bcr` after global route (run T1 in runs/): the four
+partitions in the south, with the clock branches and the feeds to the south
+partitions in the channels, and the top-level units in the north strip.
 
-**Status: not signed off.** The design is placed at both levels. Clock trees,
-routing, GDS and the full `signoff` runs are not done yet, and every open check is
-listed in signoff/pending.
+**Status: not signed off.** Both levels are placed, scan-stitched, clock-tree built and
+globally routed with no overflow. Detailed routing of the partition did not converge in
+the first pass (run R1), so there is no GDS, final netlist, SPEF, timing view of the
+routed partition or full `signoff` run of either level yet, and RTL freeze is not
+declared. Every open check is listed in signoff/pending.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| Throughput | 128 edges per cycle | 128.00 (bench `test=workload`) | B1 | d51a322 |
-| Log updates per burst | 1.0 | 1.000 | B1 | d51a322 |
-| Burst spacing | 2 cycles | 2 | B1 | d51a322 |
-| Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 | d51a322 |
-| Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 | d51a322 |
-| Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 | d51a322 |
-| Core clock, slow corner | 8.695 ns | placed WNS -0.260 ns (`bcr_quad`), -0.083 ns (`skathi_bcr`) | P3 | 1e430d9 |
-| Partition outline | about 2:1 at 53% | 1928.16 x 963.90 um, 2.00:1, 52.8% at floorplan | P3 | 1e430d9 |
-| Block outline | about 1.6:1 | 3926.40 x 2457.00 um, 1.60:1 | P3 | 1e430d9 |
-| Channels | at most 25 um | 20.16 um | P3 | 1e430d9 |
-| Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 | 82eab44 |
-| Top size | 13,000 cells planned | 11,864 cells synthesized | S1 | 82eab44 |
-| Bench mutants caught | 26 of 30 general, 14 of 20 control | 29 of 30 general, 18 of 20 control | B2 | 972209c |
-| Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 | 69cf6ab |
-| Static IR drop | 3% per rail | not run | | |
-| Hold, fast corner | met | not run (no clock tree) | | |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | 128 edges per cycle | 128.00 (bench `test=workload`) | B1 |
+| Log updates per burst | 1.0 | 1.000 | B1 |
+| Burst spacing | 2 cycles | 2 | B1 |
+| Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 |
+| Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 |
+| Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 |
+| Core clock, slow corner | 8.695 ns | `bcr_quad` +0.044 ns after the tree (C2), -0.509 ns at global route (G4); `skathi_bcr` -0.150 ns at global route (T1); estimated wires, no extracted figure yet | C2, G4, T1 |
+| Hold, fast corner | met | +0.051 ns (`bcr_quad`, G4), +0.081 ns (`skathi_bcr`, T1), estimated wires | G4, T1 |
+| Partition outline | about 2:1 at 53% | 1928.16 x 963.90 um, 2.00:1; 52.7% at the floorplan, 59.3% at global route | G4 |
+| Block outline | about 1.6:1 | 3926.40 x 2457.00 um, 1.60:1 | T1 |
+| Channels | at most 25 um | 20.16 um | T1 |
+| SRAM clock advance | about 1.0 ns | 1.04 ns after the tree, 1.12 ns at global route (slow corner) | C1, G4 |
+| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.303 ns slow, 0.179 ns fast; `skathi_bcr` 0.184 ns slow, 0.124 ns fast | G4, T1 |
+| Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 |
+| Top size | 13,000 cells planned | 11,974 cells synthesized | T1 |
+| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift (global-route netlists) | S2 |
+| Reset, four-state | no control output unknown | pass (`make reset-sim`) | CI |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | CI |
+| Bench mutants caught | 26 of 30 general, 14 of 20 control | 29 of 30 general, 18 of 20 control | B2, CI |
+| Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 |
+| Static IR drop | 3% per rail | not run (no routed database) | |
+| Detailed routing | clean | not converged: 1,476 violations after 6 iterations | R1 |
 
 ## Tools
 
