@@ -3,7 +3,7 @@ R1: first detailed route of the partition
 
 Detailed routing of ``bcr_quad`` started from the database of run G4 (no global-route
 overflow) with eight threads and fill placed beforehand. It did not converge within the
-session:
+session; it was stopped during iteration 6:
 
 ==========  ==========  ==========================
 Iteration   Violations  Time
