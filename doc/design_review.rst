@@ -26,9 +26,10 @@ First review
      - high
      - The north partition muxes its own and its south neighbour's read data onto one
        64-bit bus, the register chain is eight bits wide, and the ``up_`` pins use Metal2
-       and Metal4 in a 100 um gap and TopMetal1 above the SRAM strips.
+       and Metal4 in a gap between the SRAMs (160 um since run G1) and TopMetal1
+       above the SRAM strips.
      - Partition pin placement with a count per edge and layer; global route of
-       ``bcr_quad`` with no overflow in the gap (not yet run).
+       ``bcr_quad`` with no overflow (runs G1, G2, G4).
    * - R2
      - A one-word burst found no prefetch edge: with the slot known only at the window,
        slot 10 ending at 0 writes at 6, and slot 12 on the same bank ending at 5 had
@@ -83,7 +84,9 @@ First review
      - low
      - The SRAM clock is advanced by about 1.0 ns, ``A_BM`` is tied high and hold
        buffers are budgeted on the other inputs.
-     - Sign-off hold of ``bcr_quad`` at the slow and fast corners (not yet run).
+     - SRAM clock advance measured at 1.04 ns after the tree and 1.12 ns at global
+       route, slow corner (runs C1, G4); sign-off hold of ``bcr_quad`` at the slow
+       and fast corners not yet run (no routed database).
    * - R9
      - The recovered phase was four words ahead of the edge mask beside it, because
        the NCO extrapolates over the loop delay.
@@ -94,8 +97,8 @@ First review
      - Cells in the channels and margins had no supply.
      - low
      - TopMetal1 pairs and Metal1 rails in the channels and margins where cells sit.
-     - Top-level power grid check with no unconnected supply, in CI through
-       placement (not yet run at the top).
+     - Every stage's supply check (no unconnected supply pin) through global route
+       of the top (run T1); the partition's stays in CI.
 
 Second review
 -------------

@@ -307,6 +307,16 @@ it, so the strip is set by the 1.6:1 ratio rather than by the logic. The clock,
 reset and test enables reach the south partitions along the channels. All other
 south-partition traffic uses the cascade through the north neighbour.
 
+The partitions' clock pins are not sinks of the top's tree. Each gets a branch of
+sg13g2_buf_16 from the clock port along the channels, and all four branches are laid
+2,476 um long, so that they arrive together with estimated and routed wires. The top's
+own tree is then delayed to meet the partitions' registers, whose insertion delay comes
+from the partition's timing view (about 1.6 ns at the slow corner). Because the
+partition's tree and a buffer chain scale differently between corners, the two meet
+within about 0.1 to 0.2 ns at slow and fast rather than exactly (run T1). Reset, scan
+enable and test mode reach the south partitions on buffer chains down the middle
+channel.
+
 Every lane crosses exactly one partition besides its own, with no added cycle: the
 timestamps of an east lane cross its west partner's feedthrough, and the recovered
 timing of a west lane its east partner's. ``thru_out`` bit ``i`` leaves the east edge at
