@@ -28,4 +28,6 @@ C2     bcr_quad    clock tree        +0.044       0.000       +0.048    not run 
 G4     bcr_quad    global route      -0.509       -2.187      +0.051    0         no     n/a             g4_partition_global_route.rst
 S2     both        scan simulation   n/a          n/a         n/a       n/a       n/a    n/a             s2_scan_chains.rst
 T1     skathi_bcr  global route      -0.150       -1.377      +0.081    0         no     n/a             t1_top_global_route.rst
+R1     bcr_quad    detailed route    n/a          n/a         n/a       0         1,476  n/a             r1_partition_detailed_route.rst
+T2     skathi_bcr  sign-off timing   -0.979       -177.1      +0.062    0         4      n/a             t2_top_detailed_route.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

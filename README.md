@@ -16,10 +16,12 @@ partitions in the south, with the clock branches and the feeds to the south
 partitions in the channels, and the top-level units in the north strip.
 
 **Status: not signed off.** Both levels are placed, scan-stitched, clock-tree built and
-globally routed with no overflow. Detailed routing of the partition did not converge in
-the first pass (run R1), so there is no GDS, final netlist, SPEF, timing view of the
-routed partition or full `signoff` run of either level yet, and RTL freeze is not
-declared. Every open check is listed in signoff/pending.
+globally routed with no overflow, and the top is detailed-routed (4 router violations
+left, run T2). Detailed routing of the partition did not converge in the first pass
+(run R1), so there is no GDS of either level, no timing view of the routed partition
+and no full `signoff` run yet; the top's timing group has run on the partition's
+global-route view (T2). RTL freeze is not declared. Every open check is listed in
+signoff/pending.
 
 ## Targets and results
 
@@ -31,8 +33,8 @@ declared. Every open check is listed in signoff/pending.
 | Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 |
 | Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 |
 | Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 |
-| Core clock, slow corner | 8.695 ns | `bcr_quad` +0.044 ns after the tree (C2), -0.509 ns at global route (G4); `skathi_bcr` -0.150 ns at global route (T1); estimated wires, no extracted figure yet | C2, G4, T1 |
-| Hold, fast corner | met | +0.051 ns (`bcr_quad`, G4), +0.081 ns (`skathi_bcr`, T1), estimated wires | G4, T1 |
+| Core clock, slow corner | 8.695 ns | `skathi_bcr` sign-off setup -0.979 ns in `func` (extracted, partition by its global-route view); `bcr_quad` +0.044 ns after the tree and -0.509 ns at global route (estimated wires) | T2, C2, G4 |
+| Hold, fast corner | met | `skathi_bcr` sign-off +0.062 ns; `bcr_quad` +0.051 ns at global route (estimated) | T2, G4 |
 | Partition outline | about 2:1 at 53% | 1928.16 x 963.90 um, 2.00:1; 52.7% at the floorplan, 59.3% at global route | G4 |
 | Block outline | about 1.6:1 | 3926.40 x 2457.00 um, 1.60:1 | T1 |
 | Channels | at most 25 um | 20.16 um | T1 |
@@ -46,7 +48,7 @@ declared. Every open check is listed in signoff/pending.
 | Bench mutants caught | 26 of 30 general, 14 of 20 control | 29 of 30 general, 18 of 20 control | B2, CI |
 | Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 |
 | Static IR drop | 3% per rail | not run (no routed database) | |
-| Detailed routing | clean | not converged: 1,476 violations after 6 iterations | R1 |
+| Detailed routing | clean | `bcr_quad` not converged, 1,476 violations after 6 iterations; `skathi_bcr` 4 violations | R1, T2 |
 
 ## Tools
 
