@@ -39,3 +39,15 @@ maximum registers, as the worst top path at placement did (run P3). They were no
 further in this pass, and the partition's side of them rests on its global-route view.
 The capacitance misses are on buffers that timing-driven global placement added at
 the top (``place*``). Neither miss was repaired in this pass.
+
+``signoff run signoff/skathi_bcr.toml --only layout`` then had nothing failing in
+placement, grid and macros (cell area 301,100 um2, 1.41 m of signal wire), and three
+misses::
+
+    fail nets: 1 nets break an antenna rule: lane_phase[43] on Metal3 at u_skew/_07937_/A
+         (ratio 362.38, at most 200.00)
+    fail rules/Metal_Spacing/TopMetal1: 1 ... VSS and net177 at 3270.860 20.065 um
+    error run: macro bcr_quad: there is no file build/bcr_quad/final.gds   (power and ir)
+
+The tool's checker found one of the router's four violations. Power and static IR drop
+need the partition's GDS, so no IR figure exists for either level yet.
