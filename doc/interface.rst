@@ -175,8 +175,9 @@ tester samples ``scan_out`` before the next rising edge. Latches do not add a
 shift cycle: a chain of N flip-flops shows the bit at ``scan_in`` on ``scan_out``
 after N rising edges. Chain lengths are written by the flow to
 ``build/LEVEL/scan_chains.txt``. The partition's chains are 1,110 or 1,111
-flip-flops long, and the top's own chains 16 to 18 are 736 long and chain 19 is 72
-(run S2 in runs/).
+flip-flops long and the top's chain 19 is 72 (run S2 in runs/). The top's chains 16
+to 18 were 736 long in that run, before the skew unit's pipeline stage added 189
+flip-flops on ``core_clk``.
 
 Latencies
 ---------
@@ -555,8 +556,10 @@ and clears armed. The snapshot then holds until software arms it again.
 
 In the partition the snapshot holds the burst statistics of its four lanes. In the top, for every
 word in a window, ``bcr_skew`` takes ``d_n = wrap11(rec_phase_n - rec_phase_ref)`` for each lane
-``n`` (the reference lane's own is 0) and keeps the minimum, maximum and sum over the burst. Its
-snapshot loads at edge ``E+8``, when the burst's last ``rec_*`` word has been taken.
+``n`` (the reference lane's own is 0) and keeps the minimum, maximum and sum over the burst. The
+differences are registered before they are compared and summed, because the partitions' phases
+reach the top too late in the cycle for the whole update. The top's snapshot loads at edge
+``E+9``, one edge after the burst's last difference has been added.
 
 Partition ports
 ---------------

@@ -1,8 +1,9 @@
-// Cross-lane skew. The window flags are delayed to the cycle in which the
-// partitions show the recovered phase of the same word, and for every word in
-// a window each lane's phase difference to the reference lane updates its
-// minimum, maximum and sum. The snapshot takes the figures of an armed slot's
-// burst one edge after its last word has been added.
+// Cross-lane skew. In the cycle in which the partitions show the recovered
+// phases of a word, we register each lane's difference to the reference lane.
+// One cycle later, with the window flags delayed to match, the difference of
+// every word in a window updates the lane's minimum, maximum and sum. The
+// snapshot takes the figures of an armed slot's burst one edge after its last
+// word has been added.
 module bcr_skew
   import bcr_pkg::*;
 (
@@ -30,9 +31,11 @@ module bcr_skew
   output logic [LANES-1:0][SKEW_SUM_W-1:0]       snap_sum
 );
 
-  // flags reach the phases after six stages, the snapshot decision after seven
+  // flags meet the phases after six stages, the differences after seven and
+  // the snapshot decision after eight
   localparam int PHASE_DELAY = 6;
-  localparam int DELAY = PHASE_DELAY + 1;
+  localparam int SKEW_DELAY = PHASE_DELAY + 1;
+  localparam int DELAY = SKEW_DELAY + 1;
 
   logic [DELAY-1:0]                    delay_active;
   logic [DELAY-1:0]                    delay_start;
@@ -41,6 +44,7 @@ module bcr_skew
 
   logic [LANES-1:0]                    reference_select;
   logic [REC_PHASE_W-1:0]              reference_phase;
+  logic [LANES-1:0][REC_PHASE_W-1:0]   difference;
   logic [LANES-1:0][REC_PHASE_W-1:0]   skew;
   logic [LANES-1:0][REC_PHASE_W-1:0]   skew_min;
   logic [LANES-1:0][REC_PHASE_W-1:0]   skew_max;
@@ -48,6 +52,7 @@ module bcr_skew
 
   logic                                accumulate;
   logic                                snap_load;
+  logic                                skew_clk;
   logic                                accumulate_clk;
   logic                                snap_clk;
 
@@ -94,16 +99,33 @@ module bcr_skew
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      skew[n] = lane_phase[n] - reference_phase;
+      difference[n] = lane_phase[n] - reference_phase;
     end
   end
-
-  // burst figures, clocked only for words in a window
-  assign accumulate = delay_active[PHASE_DELAY-1];
 
   // Every gate also opens while the reset is asserted, so a gated register
   // sees a clock edge in reset. A reset held from power-up has no falling
   // edge, and the register would otherwise keep its power-up value.
+  bcr_clock_gate u_skew_gate (
+    .clk(clk),
+    .enable(delay_active[PHASE_DELAY-1] || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(skew_clk)
+  );
+
+  // The phases reach the top late in the cycle, so the differences are
+  // registered before the compares and the sum.
+  always_ff @(posedge skew_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew <= '0;
+    end else begin
+      skew <= difference;
+    end
+  end
+
+  // burst figures, clocked only for words in a window
+  assign accumulate = delay_active[SKEW_DELAY-1];
+
   bcr_clock_gate u_accumulate_gate (
     .clk(clk),
     .enable(accumulate || !rst_n),
@@ -118,13 +140,13 @@ module bcr_skew
       skew_sum <= '0;
     end else begin
       for (int n = 0; n < LANES; n++) begin
-        if (delay_start[PHASE_DELAY-1] || $signed(skew[n]) < $signed(skew_min[n])) begin
+        if (delay_start[SKEW_DELAY-1] || $signed(skew[n]) < $signed(skew_min[n])) begin
           skew_min[n] <= skew[n];
         end
-        if (delay_start[PHASE_DELAY-1] || $signed(skew[n]) > $signed(skew_max[n])) begin
+        if (delay_start[SKEW_DELAY-1] || $signed(skew[n]) > $signed(skew_max[n])) begin
           skew_max[n] <= skew[n];
         end
-        if (delay_start[PHASE_DELAY-1]) begin
+        if (delay_start[SKEW_DELAY-1]) begin
           skew_sum[n] <= SKEW_SUM_W'($signed(skew[n]));
         end else begin
           skew_sum[n] <= skew_sum[n] + SKEW_SUM_W'($signed(skew[n]));

@@ -603,8 +603,8 @@ module bcr_model
       snap_id++;
     end
 
-    // skew snapshot at E+8
-    if (skew_id < bursts_taken && burst_end[skew_id % BURSTS] + 8 == now) begin
+    // skew snapshot at E+9
+    if (skew_id < bursts_taken && burst_end[skew_id % BURSTS] + 9 == now) begin
       b = skew_id % BURSTS;
       if (skew_armed && skew_slot == burst_slot[b]) begin
         for (int n = 0; n < LANES; n++) begin
