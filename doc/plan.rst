@@ -255,12 +255,18 @@ is 11,864 cells, within its plan.
 Partition
 ~~~~~~~~~
 
-The partition is 1928.16 x 963.90 um (2.00:1). Its core less the four SRAMs holds the
-cells after scan replacement at 52.8%:
+The partition is 2003.52 x 1001.70 um (2.00:1). Its core is sized so that the cells
+come to 53% of the core less the four SRAMs once the partition is routed:
 
-- core area 1918.56 x 956.34 um = 1.835 mm2, SRAMs 4 x 150,102 um2 = 0.600 mm2;
-- free area 1.235 mm2, cells 0.652 mm2, so 52.8% at the floorplan and 56.2% after
-  placement and repair (run P3).
+- cells after scan replacement 0.652 mm2 (run P3), and 12.5% more after repair, the
+  clock tree, hold buffers and diodes, as run G4 measured (52.7% at the floorplan
+  against 59.3% at global route);
+- core area 1993.92 x 994.14 um = 1.982 mm2, SRAMs 4 x 150,102 um2 = 0.600 mm2;
+- free area 1.382 mm2, so 47.1% at the floorplan and 53.2% at global route (run R2).
+
+The first outline was sized for the cells after scan replacement alone. At 59% every
+row was at the placer's density limit, and the router could not clear the spots where
+the later stages had packed their buffers (run R1).
 
 The two "lo" SRAMs sit side by side along the north edge in R0 with their pins facing
 south, and the two "hi" SRAMs along the south edge, flipped (MX), with their pins
@@ -270,7 +276,7 @@ clock pin, the cascade and most ``up_*`` and ``dn_*`` pins. The band between the
 holds the four lane bands, local lane 0 at the north, each a west-to-east pipeline. The
 log logic lies along each strip's pin edge.
 
-The 2:1 outline leaves about 94 um at each end beside the strips. About 1,000
+The 2:1 outline leaves about 132 um at each end beside the strips. About 1,000
 timestamp, feedthrough and recovered-timing pins sit on the west and east edges, and
 the end margins give their port registers and the feedthrough buffers room beside
 the pins over the full height. The gap was first 100 um, where the 133 cascade pins
@@ -299,9 +305,9 @@ south       ``dn_*`` at the positions and layers of their ``up_*``          162
 Block
 ~~~~~
 
-The block is 3926.40 x 2457.00 um (1.60:1). The four partitions sit in a 2 x 2 array
+The block is 4077.12 x 2551.50 um (1.60:1). The four partitions sit in a 2 x 2 array
 in the south part, separated by 20.16 um channels, with NW and NE on top. The north
-strip, 461.2 um high, holds the top-level units near the north pins and the
+strip, 480.1 um high, holds the top-level units near the north pins and the
 partitions' ``up_*`` pins. Note that the top-level units need only about 120 um of
 it, so the strip is set by the 1.6:1 ratio rather than by the logic. The clock,
 reset and test enables reach the south partitions along the channels. All other
@@ -309,7 +315,7 @@ south-partition traffic uses the cascade through the north neighbour.
 
 The partitions' clock pins are not sinks of the top's tree. Each gets a branch of
 sg13g2_buf_16 from the clock port along the channels, and all four branches are laid
-2,476 um long, so that they arrive together with estimated and routed wires. The top's
+2,570 um long (run T3), so that they arrive together with estimated and routed wires. The top's
 own tree is then delayed to meet the partitions' registers, whose insertion delay comes
 from the partition's timing view (about 1.6 ns at the slow corner). Because the
 partition's tree and a buffer chain scale differently between corners, the two meet

@@ -5,9 +5,9 @@ set sram_master [[ord::get_db] findMaster $sram]
 set sram_w [um [$sram_master getWidth]]
 set sram_h [um [$sram_master getHeight]]
 
-# outline from the area after scan replacement at the target utilization and aspect
+# outline from the expected routed area at the target utilization and aspect
 set macro_area [expr { 4 * $sram_w * $sram_h }]
-set core_area [expr { $scan_area / $utilization + $macro_area }]
+set core_area [expr { $scan_area * $area_growth / $utilization + $macro_area }]
 set skew [expr { 2 * ($aspect * $margin_y - $margin_x) }]
 set core_h [expr { (sqrt($skew * $skew + 4 * $aspect * $core_area) - $skew) / (2 * $aspect) }]
 
@@ -35,8 +35,9 @@ puts [format "bcr_quad outline: %.2f x %.2f um (estimate %s x %s), aspect %.2f, 
   $die_w $die_h {*}$outline_estimate [expr { $die_w / $die_h }] $core_w $core_h]
 puts [format "SRAM strips %.2f um wide, %.2f um free at each end, %.2f um between the SRAMs" \
   $strips_w $end_w [expr { $core_w - 2 * $sram_w - 2 * $end_w }]]
-puts [format "utilization: %.1f%% of the core less the macros" \
-  [expr { 100 * $scan_area / ($core_w * $core_h - $macro_area) }]]
+puts [format "utilization: %.1f%% of the core less the macros, %.1f%% expected when routed" \
+  [expr { 100 * $scan_area / ($core_w * $core_h - $macro_area) }] \
+  [expr { 100 * $scan_area * $area_growth / ($core_w * $core_h - $macro_area) }]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_w $die_h] \

@@ -1,7 +1,12 @@
 # Sizes and margins of the bcr_quad floorplan
 set utilization 0.53
 set aspect 2.0
-set outline_estimate { 1930 965 }
+
+# Repair, the clock tree and hold buffers add about 12.5% to the cell area
+# after scan replacement (run G4: 52.7% at the floorplan, 59.3% at global
+# route), so the outline is sized for the routed area.
+set area_growth 1.125
+set outline_estimate { 2004 1002 }
 set sram_gap 160.0
 set sram_halo 10.0
 set lanes 4
@@ -19,8 +24,9 @@ set strap_offset 13.6
 set sram_strap_width 2.0
 set sram_strap_pitch 12.0
 
-# placement
-set place_density 0.62
+# placement: the routed utilization and a small margin, so that the
+# buffers added later find free sites beside their loads
+set place_density 0.58
 
 # clock tree
 set cts_cluster_size 8

@@ -26,8 +26,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# slew and capacitance on the routed wires, then timing
-repair_design
+# Slew and capacitance on the routed wires, then timing. The margins cover
+# the detailed route's longer wires, which put 14 of the top's pins over the
+# 300 fF limit in run T2.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $level_dir/congestion_design.rpt

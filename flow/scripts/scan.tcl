@@ -286,8 +286,17 @@ foreach entry $chains {
     odb::dbInst_destroy [$driver getInst]
     incr removed_ties
   }
+  # The end latch stands at the port, because its weak output would
+  # otherwise drive the whole way from the last flop (-0.62 ns on a 288 fF
+  # wire in the partition). The flop's own output takes that wire in the
+  # half cycle before the latch opens.
+  set core [$block getCoreArea]
+  set out_box [$out_bterm getBBox]
+  set port_location [list \
+    [expr { min(max([$out_box xMin], [$core xMin]), [$core xMax]) }] \
+    [expr { min(max([$out_box yMin], [$core yMin]), [$core yMax] - 3780) }]]
   set latch [add_lockup scan_lockup_${index}_$latches $net [[$previous findITerm CLK] getNet] \
-    [centre $previous] $out_net]
+    $port_location $out_net]
   incr latches
   incr end_latches
   lappend elements [$latch getName]

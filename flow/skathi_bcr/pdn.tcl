@@ -26,9 +26,11 @@ add_pdn_connect -grid partitions -layers { TopMetal1 TopMetal2 }
 # no TopMetal1 where the lane phases cross
 # The partition's lane-phase pins keep clear of its own TopMetal1 straps only.
 # Over their span the top leaves TopMetal1 out of the channel between the rows,
-# where each wire jogs two tracks, and out of the one above the north
-# partitions. The obstructions steer pdngen alone and are taken out before
-# global route (route_preparation.tcl).
+# where each wire jogs two tracks, out of the one above the north partitions,
+# and out of the one below the south partitions, where the ties of their dn_
+# inputs rise to the pins (one spacing error to a strap in run T2). The
+# obstructions steer pdngen alone and are taken out before global route
+# (route_preparation.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clearance [expr { round(4.0 * $dbu) }]
@@ -44,8 +46,10 @@ foreach column { w e } {
     }
   }
   set north_top [[$north getBBox] yMax]
+  set south_bottom [[$south getBBox] yMin]
   foreach { y0 y1 } [list [[$south getBBox] yMax] [[$north getBBox] yMin] \
-                       $north_top [expr { $north_top + round($channel * $dbu) }]] {
+                       $north_top [expr { $north_top + round($channel * $dbu) }] \
+                       [expr { $south_bottom - round($channel * $dbu) }] $south_bottom] {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
       [expr { $x0 - $clearance }] $y0 [expr { $x1 + $clearance }] $y1
   }

@@ -1,5 +1,5 @@
 # Sizes and margins of the skathi_bcr floorplan
-set outline_estimate { 3926 2457 }
+set outline_estimate { 4077 2548 }
 set aspect 1.6
 set channel 20.16
 set strip_utilization 0.5
