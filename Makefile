@@ -27,7 +27,7 @@ kit-withdrawn:
 # Stages of both levels, in order. The report after detail_place is a side
 # stage; abstract (partition only) takes the routed database unless
 # ABSTRACT_SOURCE=detail_place, which CI uses.
-STAGES = synth floorplan pins pdn global_place scan repair detail_place report cts global_route detail_route final final_report gds
+STAGES = synth floorplan pins pdn global_place scan repair detail_place report cts global_route detail_route eco final final_report gds
 
 .PHONY: $(addprefix quad-,$(STAGES) abstract) $(addprefix top-,$(STAGES))
 $(addprefix quad-,$(STAGES) abstract): quad-%:

@@ -3,13 +3,40 @@ load_stage $::env(PREVIOUS_STAGE) { slow fast } 1
 set_dont_use [get_lib_cells { */sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 }]
 global_connect
 
+# Metal5 for the estimates of changed nets
+# The kit gives Metal5 8.57e-5 pF/um, where the extraction finds about
+# 2.0e-4 pF/um (median of the top's 316 Metal5 nets over 100 um, run T2).
+# With the kit's figure a move that touches a Metal5 net gains slack on
+# paper only, so the repair is judged with the extracted figure.
+set_layer_rc -layer Metal5 -capacitance 2.04E-04
+
 set fillers { sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 }
 set block [ord::get_db_block]
+set antennas_before [check_antennas]
 
-proc extract_and_report { } {
-  global kit_dir level
+# Nets named like an instance
+# The SPEF reader takes such a net's nodes for that instance's pins and
+# leaves the net without parasitics, so these get the suffix final gives them.
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
+# extraction, read back into both corners
+proc annotate_parasitics { } {
+  global kit_dir level level_dir
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   file delete $level.totCap
+  write_spef $level_dir/eco.spef
+  foreach corner { slow fast } {
+    read_spef -corner $corner $level_dir/eco.spef
+  }
+  file delete $level_dir/eco.spef
+  report_parasitic_annotation
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
@@ -26,11 +53,22 @@ proc placed_cells { } {
   return $cells
 }
 
-# parasitics of the routed design
+# routing kept aside
+# Extraction rewrites every wire in its own order, drops the patches and
+# leaves jogs that the detailed router rejects as non-orthogonal (DRT-1010).
+# Each net's routing is copied into its global wire first and put back after.
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    [odb::dbWire_create $net 1] append [$net getWire]
+  }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_and_report
+annotate_parasitics
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns [total_negative_slack -min]
 
 if { $setup_slack >= 0 && $hold_slack >= 0 } {
   puts "eco: no setup or hold violation, database saved unchanged"
@@ -39,15 +77,33 @@ if { $setup_slack >= 0 && $hold_slack >= 0 } {
   exit
 }
 
+# routing back, extraction data dropped
+foreach net [$block getNets] {
+  set copy [$net getGlobalWire]
+  if { $copy ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+    $net setWireOrdered 0
+  }
+  $net destroyCCSegs
+  $net destroyCapNodes 0
+  $net destroyRSegs
+}
+
 # repair
+# The unchanged nets keep their extracted parasitics and the changed ones are
+# estimated from global routes. Incremental global routing must be running
+# before repair_timing, which otherwise crashes in the router's addDirtyNet
+# on the first pin swap.
 set before [placed_cells]
 global_route -start_incremental
 remove_fillers
 if { $setup_slack < 0 } {
   repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_gate_cloning \
-    -max_passes 20 -repair_tns 100
+    -repair_tns 100 -max_passes 20
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -max_passes 20
 legalize
 
 set after [placed_cells]
@@ -70,13 +126,28 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# reroute
+# reroute of the changed nets
 global_route -end_incremental -congestion_report_file $level_dir/congestion_eco.rpt
 detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# antennas the reroute added
+if { [check_antennas] > $antennas_before } {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  filler_placement $fillers
+  global_connect
+  detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $level_dir/eco_antennas.rpt
 global_connect
 
 # routed database first: extraction drops the router's patches
 save_stage eco
-extract_and_report
+annotate_parasitics
+
+# An ECO that loses slack is not kept
+if { [total_negative_slack -max] < $setup_tns || [total_negative_slack -min] < $hold_tns } {
+  puts "eco: total negative slack got worse, database saved unchanged"
+  file copy -force $level_dir/$::env(PREVIOUS_STAGE).odb $level_dir/eco.odb
+}
 report_stage_time
