@@ -41,3 +41,8 @@ set hold_margin 0.05
 set clock_layers Metal3-Metal5
 set route_adjustments { Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 }
 set level_route_preparation route_preparation.tcl
+
+# Detailed routing stalled after six iterations in runs R1 and R3 (1,476 and
+# 644 violations), at about 20 minutes an iteration, so it stops there and
+# what is left is read from the database.
+set route_iterations 6

@@ -126,9 +126,14 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# reroute of the changed nets
+# Reroute of the changed nets. After a capped route the router gets two
+# iterations, because it also works on every violation that the route left.
+set eco_iterations 64
+if { [info exists route_iterations] && $route_iterations < 64 } {
+  set eco_iterations 2
+}
 global_route -end_incremental -congestion_report_file $level_dir/congestion_eco.rpt
-detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1
 
 # antennas the reroute added
 if { [check_antennas] > $antennas_before } {
@@ -136,7 +141,7 @@ if { [check_antennas] > $antennas_before } {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   filler_placement $fillers
   global_connect
-  detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1
 }
 check_antennas -report_file $level_dir/eco_antennas.rpt
 global_connect
