@@ -147,3 +147,31 @@ Second review
      - Snapshot registers capture a programmed slot's figures, with valid, until they
        are armed again.
      - Bench run ``test=snapshots``.
+
+Change after the top's sign-off timing
+--------------------------------------
+
+The skew unit's pipeline stage (run T2 missed setup by 0.979 ns from the partitions'
+lane phases into its compares) was reviewed in the same way, by working bursts through
+the changed unit cycle by cycle. No fault could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Case worked through
+     - Severity
+     - Outcome
+     - Covered by
+   * - K1
+     - One-word bursts two cycles apart on one slot, a burst followed at once by
+       another of the same slot, arming at edges ``E+7`` to ``E+10``, re-arming at the
+       load edge, reference lane changes, a core reset in mid-burst and at ``E+8``.
+     - none
+     - Differences, flags and snapshot agree with the specification at ``E+9``. The
+       text on arming was loose about a burst that has already ended, and now says
+       which burst is taken.
+     - Bench run ``test=snapshots`` and the sign-off bench, 7 of 7 runs (mutants and
+       coverage in CI); sign-off timing of the top (run T3).
+

@@ -552,7 +552,8 @@ Snapshots
 A burst's figures last only until the next burst, two cycles later, and a ring access takes
 microseconds, so each partition and the top hold a snapshot. Software writes the slot and arms
 it. The next burst of that slot to end, at ``E``, loads the snapshot at edge ``E+5``, sets valid
-and clears armed. The snapshot then holds until software arms it again.
+and clears armed. The snapshot then holds until software arms it again. A burst that has
+already ended is still taken if the snapshot is armed at an edge before its load edge.
 
 In the partition the snapshot holds the burst statistics of its four lanes. In the top, for every
 word in a window, ``bcr_skew`` takes ``d_n = wrap11(rec_phase_n - rec_phase_ref)`` for each lane
