@@ -175,9 +175,8 @@ tester samples ``scan_out`` before the next rising edge. Latches do not add a
 shift cycle: a chain of N flip-flops shows the bit at ``scan_in`` on ``scan_out``
 after N rising edges. Chain lengths are written by the flow to
 ``build/LEVEL/scan_chains.txt``. The partition's chains are 1,110 or 1,111
-flip-flops long and the top's chain 19 is 72 (run S2 in runs/). The top's chains 16
-to 18 were 736 long in that run, before the skew unit's pipeline stage added 189
-flip-flops on ``core_clk``.
+flip-flops long (run R2 in runs/), the top's chains 16 to 18 are 799 long and its
+chain 19 is 72 (run T3).
 
 Latencies
 ---------

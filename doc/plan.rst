@@ -348,7 +348,7 @@ Physical flow
 Each level runs the same stages (flow/run.py): synthesis in ORFS, then floorplan
 with scan replacement, pins, power grid, timing-driven global placement, scan
 stitching, repair, detailed placement, clock tree, global route, detailed route with
-fill, and the final views. A stage reruns only when the content of its inputs
+fill, a post-route ECO, and the final views. A stage reruns only when the content of its inputs
 changed. A few choices are not the tools' defaults:
 
 - Global placement is timing-driven, which keeps each lane loop within a few hundred
@@ -364,7 +364,14 @@ changed. A few choices are not the tools' defaults:
   at its first load, because the top sees the partition only through an abstract
   without antenna figures.
 - Fill cells (no decap) are placed before detailed routing, which then routes
-  around them.
+  around them. The partition's route stops after six iterations, because it stalls
+  in two corners of the north SRAMs (runs R3 and R4).
+- The ECO stage times the routed database with extracted wires. Where setup, hold or
+  a driver's load fails (a load counts with sign-off's 1.12 capacitance factor), it
+  resizes, swaps pins and buffers, reroutes the touched nets, and keeps the result
+  only if nothing got worse. Nets that it changes are estimated with Metal5 at the
+  extracted 2.04e-4 pF/um, because the kit's figure of 8.57e-5 pF/um is less than
+  half of what extraction finds.
 
 Partition port budgets
 ----------------------

@@ -30,4 +30,8 @@ S2     both        scan simulation   n/a          n/a         n/a       n/a     
 T1     skathi_bcr  global route      -0.150       -1.377      +0.081    0         no     n/a             t1_top_global_route.rst
 R1     bcr_quad    detailed route    n/a          n/a         n/a       0         1,476  n/a             r1_partition_detailed_route.rst
 T2     skathi_bcr  sign-off timing   -0.979       -177.1      +0.062    0         4      n/a             t2_top_detailed_route.rst
+R2     bcr_quad    global route      -0.230       -0.463      +0.053    0         no     n/a             r2_partition_outline.rst
+R3     bcr_quad    detailed route    n/a          n/a         n/a       0         644    n/a             r3_partition_detailed_route.rst
+T3     skathi_bcr  full sign-off     -0.334       -0.399      met       0         0      n/a             t3_top_routed.rst
+R4     bcr_quad    full sign-off     -1.175       -4.085      met       0         1,988  n/a             r4_partition_capped_route.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

@@ -92,6 +92,19 @@ from = ["u_ring.request_op", "u_ring.request_addr", "u_ring.request_data", "u_ri
 reason = "frame fields and read data are held from before the request or acknowledge rises until the other side has taken them"
 
 # resets
+# The partitions are hardened, so their own reset synchronizers are found by
+# the partition's crossings check, not here.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_quad_nw.rst_n", "u_quad_ne.rst_n", "u_quad_sw.rst_n", "u_quad_se.rst_n"]
+reason = "each partition takes rst_n into its own two-flop bcr_reset_sync, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync.q", "u_ring_reset.u_sync.q"]
+reason = "each domain's synchronized reset sets the other domain's reset flag asynchronously, and the flag is synchronized there before it clears the handshake"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

@@ -26,6 +26,14 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
+# Sign-off's slow corner takes the extracted capacitance times 1.12, so a
+# driver counts as overloaded here once it is within 1 - 1/1.12 of its limit.
+set rc_margin [expr { 1.0 - 1.0 / 1.12 }]
+proc load_margin { } {
+  return [expr { min([sta::max_capacitance_check_slack] / [sta::max_capacitance_check_limit],
+                     [sta::max_slew_check_slack] / [sta::max_slew_check_limit]) }]
+}
+
 # extraction, read back into both corners
 proc annotate_parasitics { } {
   global kit_dir level level_dir
@@ -69,9 +77,11 @@ set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
+set electrical [load_margin]
+puts [format "eco: worst driver load %.3f of its capacitance or slew limit left" $electrical]
 
-if { $setup_slack >= 0 && $hold_slack >= 0 } {
-  puts "eco: no setup or hold violation, database saved unchanged"
+if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical >= $rc_margin } {
+  puts "eco: no setup, hold, capacitance or slew violation, database saved unchanged"
   file copy -force $level_dir/$::env(PREVIOUS_STAGE).odb $level_dir/eco.odb
   report_stage_time
   exit
@@ -99,6 +109,12 @@ foreach net [$block getNets] {
 set before [placed_cells]
 global_route -start_incremental
 remove_fillers
+
+# Drivers that the routed wires overload (seven top-level buffers up to
+# 329 fF against the 300 fF limit in run T3) are sized or split first.
+if { $electrical < $rc_margin } {
+  repair_design -cap_margin 12 -slew_margin 12
+}
 if { $setup_slack < 0 } {
   repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_gate_cloning \
     -repair_tns 100 -max_passes 20
@@ -150,9 +166,12 @@ global_connect
 save_stage eco
 annotate_parasitics
 
-# An ECO that loses slack is not kept
-if { [total_negative_slack -max] < $setup_tns || [total_negative_slack -min] < $hold_tns } {
-  puts "eco: total negative slack got worse, database saved unchanged"
+# An ECO that loses slack or adds overloaded drivers is not kept
+set electrical_after [load_margin]
+puts [format "eco: worst driver load %.3f of its limit left after the ECO" $electrical_after]
+if { [total_negative_slack -max] < $setup_tns || [total_negative_slack -min] < $hold_tns
+     || ($electrical_after < $electrical && $electrical_after < $rc_margin) } {
+  puts "eco: total negative slack or the worst driver load got worse, database saved unchanged"
   file copy -force $level_dir/$::env(PREVIOUS_STAGE).odb $level_dir/eco.odb
 }
 report_stage_time

@@ -9,21 +9,22 @@ adds per-burst edge counts and offsets into a read-modify-write log of 1,024
 slots. The block is four hardened `bcr_quad` partitions (four lanes and a log on
 four 512x64 SRAMs each) and the top level `skathi_bcr`.
 
-![skathi_bcr after global route](doc/images/skathi_bcr_global_route.png)
+![skathi_bcr routed](doc/images/skathi_bcr_routed.png)
 
-The picture shows `skathi_bcr` after global route (run T1 in runs/): the four
-partitions in the south, with the clock branches and the feeds to the south
-partitions in the channels, and the top-level units in the north strip.
+The picture shows `skathi_bcr` after detailed routing (run T3 in runs/): the four
+partitions in the south, with the clock branches and the feeds to the south partitions
+in the channels, and the top-level units in the north strip.
 
-**Status: not signed off.** Both levels are placed, scan-stitched, clock-tree built and
-globally routed with no overflow, and the top is detailed-routed (4 router violations
-left, run T2). Detailed routing of the partition did not converge in the first pass
-(run R1), so there is no GDS of either level, no timing view of the routed partition
-and no full `signoff` run yet; the top's timing group has run on the partition's
-global-route view (T2). RTL freeze is not declared. Every open check is listed in
-signoff/pending.
+**Status: not signed off.** Both levels are placed, scan-stitched, clock-tree built,
+globally routed with no overflow and detailed-routed. The top routes clean (run T3). The
+partition's route stops at its cap of six iterations with 1,988 violations in two corners
+of the north SRAMs (runs R3 and R4), so its GDS is dirty and so is the block's. RTL
+freeze is not declared. Every open check is listed in signoff/pending.
 
 ## Targets and results
+
+Figures from a flow stage are the flow's reading; sign-off figures are the `signoff`
+command's, with extracted wires.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,22 +34,22 @@ signoff/pending.
 | Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 |
 | Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 |
 | Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 |
-| Core clock, slow corner | 8.695 ns | `skathi_bcr` sign-off setup -0.979 ns in `func` (extracted, partition by its global-route view); `bcr_quad` +0.044 ns after the tree and -0.509 ns at global route (estimated wires) | T2, C2, G4 |
-| Hold, fast corner | met | `skathi_bcr` sign-off +0.062 ns; `bcr_quad` +0.051 ns at global route (estimated) | T2, G4 |
-| Partition outline | about 2:1 at 53% | 1928.16 x 963.90 um, 2.00:1; 52.7% at the floorplan, 59.3% at global route | G4 |
-| Block outline | about 1.6:1 | 3926.40 x 2457.00 um, 1.60:1 | T1 |
-| Channels | at most 25 um | 20.16 um | T1 |
-| SRAM clock advance | about 1.0 ns | 1.04 ns after the tree, 1.12 ns at global route (slow corner) | C1, G4 |
-| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.303 ns slow, 0.179 ns fast; `skathi_bcr` 0.184 ns slow, 0.124 ns fast | G4, T1 |
+| Core clock, slow corner | 8.695 ns | `skathi_bcr` sign-off setup -0.334 ns in `func` on 2 scan-input paths (+0.222 ns with the partition's earlier view); `bcr_quad` sign-off -1.175 ns on 7 endpoints; flat -1.175 ns | T3, R4 |
+| Hold, fast corner | met | both levels' sign-off runs meet hold; flat -0.101 ns (not yet read) | T3, R4 |
+| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1; 47.1% at the floorplan, 53.2% at global route | R2 |
+| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1 | T3 |
+| Channels | at most 25 um | 20.16 um | T3 |
+| SRAM clock advance | about 1.0 ns | 1.08 ns at global route (slow corner) | R2 |
+| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.264 ns slow, 0.168 ns fast; `skathi_bcr` 0.285 ns slow, 0.223 ns fast | R2, T3 |
 | Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 |
 | Top size | 13,000 cells planned | 11,974 cells synthesized | T1 |
-| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift (global-route netlists) | S2 |
+| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R4 |
 | Reset, four-state | no control output unknown | pass (`make reset-sim`) | CI |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | CI |
-| Bench mutants caught | 26 of 30 general, 14 of 20 control | 29 of 30 general, 18 of 20 control | B2, CI |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` draw passes (CI); `bcr_quad` draw 23 of 30 (76.7%), a miss | CI, R4 |
 | Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 |
-| Static IR drop | 3% per rail | not run (no routed database) | |
-| Detailed routing | clean | `bcr_quad` not converged, 1,476 violations after 6 iterations; `skathi_bcr` 4 violations | R1, T2 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.08% VDD, 0.15% VSS; `skathi_bcr` VDD 1.47% (a miss) | R4, T3 |
+| Detailed routing | clean | `skathi_bcr` 0 violations; `bcr_quad` 1,988 after its capped route | T3, R4 |
 
 ## Tools
 
@@ -68,8 +69,8 @@ The project needs these tools, all installed on the build machine:
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage at both levels, the prefetch proof, the reset simulation, `bcr_quad` through placement with the flow checks, the floorplan check, the self-tests of the own checks, and `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary |
+| `make ci` | The test command: lock, design, bench, mutants and coverage of the top, coverage of the partition, the prefetch proof, the reset simulation, `bcr_quad` through placement with the flow checks, the floorplan check, the self-tests of the own checks, and `signoff run --early` on both levels |
+| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary. It has not yet run end to end |
 | `make quad-STAGE`, `make top-STAGE` | One flow stage of a level and the stages before it that changed (`make help` lists them) |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC of both levels |
 | `make bench` | Builds and runs every testbench run with Verilator |
