@@ -47,6 +47,7 @@ of the partition, gave (the tool's own lines, shortened)::
                        output_setup/func/slow_1p08V_125C: -0.070608 ns, up_win_slot[4] to dn_win_slot[4]
     FAIL  mutants      76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
     ir                 VDD worst 0.08%, VSS worst 0.15% of 1.2 V (limit 2.0%)
+    OPEN  lvs          9 of 10 items passed: 178 shorts, e.g. own_rdata[13] with own_rdata[12]
 
 Every other group that finished (structure, placement, grid, macros, crossings, equiv,
 rtl, parasitics, corners, clocks, sdc, constrained, exceptions, gatesim, power, ir)

@@ -64,6 +64,8 @@ top database with them and with the partition's GDS. Its own lines, shortened::
     OPEN  crossings    2 crossings with no [[crossing]] entry (the reset flags between
                        the domains), and rst_n reaching the partitions' rst_n pins
     OPEN  ir           drop/VDD: 1.4667 % (at most 1), 17.6 mV at clk_branch_sw_8 (1165.68, 1036.23)
+    OPEN  lvs          10 of 11 items passed; error inside/bcr_quad: nothing shows that
+                       this macro is clean
 
 Routing, antenna, structure, equiv, rtl, gatesim and power failed only on pending rows
 that the top no longer needs. With the routed partition's views the only setup misses
