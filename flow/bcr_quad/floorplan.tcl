@@ -94,6 +94,23 @@ foreach inst [instances_of $sram] {
   create_blockage -region $pocket
 }
 
+# SRAM corners at half density
+# Below the south-west corner of each north SRAM the wires from the west end
+# and from the gap turn east along the strip, which blocks Metal1 to Metal4.
+# Global placement filled these corners to about 95%, and nearly every router
+# violation of runs R3 and R4 was there. The blockages steer global placement
+# alone and are taken out after it.
+foreach inst [instances_of $sram *log_lo_*] {
+  set box [$inst getBBox]
+  set x [um [$box xMin]]
+  set y [expr { [um [$box yMin]] - $sram_halo }]
+  set gap_depth [expr { $x > $core_mid_x ? $corner_gap_depth : 0.0 }]
+  set region [list [expr { max($core_x0, $x - $corner_west) }] [expr { $y - $corner_depth }] \
+    [expr { $x + $corner_east }] [expr { $y + $gap_depth }]]
+  create_blockage -region $region -max_density $corner_density
+  puts "corner at [format %.0f $corner_density]% density: $region"
+}
+
 # lane bands, lane 0 north
 set band_y1 [expr { $core_y1 - $sram_h - $sram_halo }]
 set band_y0 [expr { $core_y0 + $sram_h + $sram_halo }]

@@ -28,6 +28,14 @@ set sram_strap_pitch 12.0
 # buffers added later find free sites beside their loads
 set place_density 0.58
 
+# density below the south-west corners of the north SRAMs during global
+# placement, over the extent of the router violations of run R4
+set corner_density 50.0
+set corner_west 140.0
+set corner_east 60.0
+set corner_depth 120.0
+set corner_gap_depth 90.0
+
 # clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60
@@ -38,11 +46,15 @@ set setup_margin 0.05
 set hold_margin 0.05
 
 # routing: the clock stays off Metal2, which carries most pin access
+# Most router violations of run R4 were Metal2 shorts and spacing beside
+# dense cells, while global route had filled Metal4 to 9% only. 30% of
+# Metal2 is kept for pin access, so that the vertical wires rise to Metal4.
 set clock_layers Metal3-Metal5
-set route_adjustments { Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 }
+set route_adjustments { Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 }
 set level_route_preparation route_preparation.tcl
 
-# Detailed routing stalled after six iterations in runs R1 and R3 (1,476 and
-# 644 violations), at about 20 minutes an iteration, so it stops there and
-# what is left is read from the database.
-set route_iterations 6
+# Detailed routing stalled after six iterations in runs R1, R3 and R4 (1,476,
+# 644 and 635 violations in the SRAM corners), at about 20 minutes an
+# iteration. With the corners thinned out it gets twelve, and what is left
+# then is read from the database.
+set route_iterations 12

@@ -9,7 +9,7 @@ proc set_driving_cell { args } {}
 read_constraints $::env(SDC_PATH)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-source $kit_dir/setRC.tcl
+wire_models
 set_routing_layers -signal $signal_layers
 
 set abstract_dir $level_dir/abstract

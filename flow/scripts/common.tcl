@@ -37,6 +37,17 @@ proc read_views { { corners slow } } {
   }
 }
 
+# Wire estimates
+# The kit gives Metal5 8.57e-5 pF/um, where the extraction finds about
+# 2.0e-4 pF/um (median of the top's 316 Metal5 nets over 100 um, run T2).
+# With the kit's figure the repairs before routing see long Metal5 nets at
+# less than half their load, which sign-off then finds (run R4). The
+# resistance must be given again, because set_layer_rc sets an omitted one to 0.
+proc wire_models { } {
+  source $::env(KIT_DIR)/setRC.tcl
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.04E-04
+}
+
 # After the tree the SDC is read with the clocks propagated, so that the port
 # budgets count from the registers' mean clock arrival.
 proc load_stage { name { corners slow } { tree_built 0 } } {
@@ -48,7 +59,7 @@ proc load_stage { name { corners slow } { tree_built 0 } } {
   if { $tree_built } {
     set_propagated_clock [all_clocks]
   }
-  source $::env(KIT_DIR)/setRC.tcl
+  wire_models
   set_routing_layers -signal $::signal_layers
 }
 

@@ -3,13 +3,6 @@ load_stage $::env(PREVIOUS_STAGE) { slow fast } 1
 set_dont_use [get_lib_cells { */sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 }]
 global_connect
 
-# Metal5 for the estimates of changed nets
-# The kit gives Metal5 8.57e-5 pF/um, where the extraction finds about
-# 2.0e-4 pF/um (median of the top's 316 Metal5 nets over 100 um, run T2).
-# With the kit's figure a move that touches a Metal5 net gains slack on
-# paper only, so the repair is judged with the extracted figure.
-set_layer_rc -layer Metal5 -capacitance 2.04E-04
-
 set fillers { sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 }
 set block [ord::get_db_block]
 set antennas_before [check_antennas]

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/scripts/common.tcl
 read_db $level_dir/synth.odb
 read_views
 read_constraints $::env(SDC_PATH)
-source $kit_dir/setRC.tcl
+wire_models
 
 # synthesis result without the ABC buffers
 remove_buffers

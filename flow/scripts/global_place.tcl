@@ -19,6 +19,14 @@ foreach net $feedthrough_nets {
   $net setDoNotTouch 0
 }
 
+# partial blockages steer global placement alone
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0 } {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # the buffers that timing-driven placement keeps have no supply connections yet
 global_connect
 
