@@ -273,16 +273,20 @@ foreach { side check } { max setup min hold } {
     puts [format "ok   %s: %s worst slack %.3f ns" $check $mode_corner $wns]
   }
 }
-set boundary [get_pins [lmap name $partitions { string cat $name /* }]]
-foreach { side check } { max setup min hold } {
-  set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count $path_count \
-    -endpoint_path_count 1 -sort_by_slack]
-  foreach end [lrange $ends 0 [expr { $path_count - 1 }]] {
-    puts [format "path %s: %s %.3f ns from %s to %s" $check $mode_corner \
+proc print_paths { label ends } {
+  foreach end [lrange $ends 0 [expr { $::path_count - 1 }]] {
+    puts [format "%s: %s %.3f ns from %s to %s" $label $::mode_corner \
       [get_property $end slack] \
       [get_full_name [get_property $end startpoint]] \
       [get_full_name [get_property $end endpoint]]]
   }
+}
+set boundary [get_pins [lmap name $partitions { string cat $name /* }]]
+foreach { side check } { max setup min hold } {
+  print_paths "worst $check" [find_timing_paths -path_delay $side -group_path_count $path_count \
+    -endpoint_path_count 1 -sort_by_slack]
+  print_paths "path $check" [find_timing_paths -through $boundary -path_delay $side \
+    -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
 }
 
 puts "figures $figures"
