@@ -213,6 +213,7 @@ module skathi_bcr_tb;
   int gen_jitter[16];
   int gen_mode[16];
   int gen_lead[16];
+  logic [7:0] gen_mask[16];
   bit gen_always[16];
   bit gen_fill;
   longint bump_cycle;
@@ -266,6 +267,7 @@ module skathi_bcr_tb;
             1: present = (rnd() & 1) != 0;
             // the first gen_lead words of a burst carry no edge
             3: present = pattern[k] && index >= gen_lead[n];
+            4: present = gen_mask[n][k] && index >= gen_lead[n];
             default: present = pattern[k];
           endcase
           if (!(win || gen_always[n])) present = 1'b0;
@@ -831,10 +833,38 @@ module skathi_bcr_tb;
       for (int loop = 0; loop < 6; loop++)
         for (int i = 0; i < 3; i++) plan(93 + i, len, loop == 2 + i, 2);
     end
+
+    // Runs of two or three slots on one bank at the minimum spacing. Each
+    // prefetch lands while the burst before still holds its old record, and
+    // the run lengths walk the bursts over every table entry.
+    for (int bank = 1; bank >= 0; bank--)
+      for (int group = 0; group < 12; group++) begin
+        plan_idle(6);
+        for (int i = 0; i < 2 + group % 2; i++) plan(20 + bank + 2 * ((7 * group + 3 * i) % 38), 1 + group / 6, 1'b0, 2);
+      end
     finish_plan();
 
     readout(0, 20, 76, 1'b1, records);
     readout(3, 38, 10, 1'b1, records);
+
+    // readout while both banks are busy, so reads of either half wait
+    ring_write(0, 5, {6'd0, 10'd20, 14'd0, 2'd0});
+    ring_write(0, 6, 32'd24);
+    readout_count_reg = 24;
+    for (int loop = 0; loop < 24; loop++)
+      for (int slot = 20; slot < 52; slot++) plan(slot, 1 + slot % 2, 1'b0, 2);
+    wait_cycle(plan_s - 1400);
+    ready_mode = 1;
+    ready_percent = 80;
+    beats.delete();
+    ring_write(0, 7, 32'd1);
+    while (beats.size() < 48) begin
+      if (cyc > plan_e) fail("hazards: traffic ended before the readout");
+      @(posedge clk);
+    end
+    finish_plan();
+    ready_mode = 0;
+    readout(0, 20, 32, 1'b1, records);
   endtask
 
   // ------------------------------------------------------------ run: relock
@@ -919,9 +949,51 @@ module skathi_bcr_tb;
       for (int n = 0; n < 16; n++)
         if (rec_period[12*n +: 12] !== limit)
           fail($sformatf("relock: lane %0d period 0x%0h, expected the limit 0x%0h", n, rec_period[12*n +: 12], limit));
+
+      // words predicted from the clamped period, logged with their offsets
+      plan(322 + side, 3, 1'b1, 4);
       finish_plan();
       bump_cycle = -1;
     end
+    readout(0, 320, 4, 1'b1, records);
+
+    core_reset(4);
+    first_edge_sweep();
+  endtask
+
+  // ------------------------------------------------------------ first edges of sparse words
+  task automatic first_edge_sweep();
+    logic [7:0] masks[10] = '{8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80, 8'h06, 8'hFA, 8'h0B};
+    int lanes[2];
+    int fine[2], first[2];
+    int slot, lead, lowest;
+    logic [7:0] mask;
+
+    lanes[0] = part_lane(0, 2);
+    lanes[1] = part_lane(0, 3);
+    for (int i = 0; i < 10; i++) begin
+      slot = 340 + i;
+      lead = (i % 3 == 2) ? 1 : 0;
+      ring_write(1, 4, 32'h0001_0000 | 32'(slot));
+
+      // fine times keep bit 1 set, so a lost bit shows in the first figure
+      for (int j = 0; j < 2; j++) begin
+        mask = masks[(i + 4 * j) % 10];
+        fine[j] = 'h32 + 8 * i + 'h44 * j;
+        lane_setup(lanes[j], fine[j], 32768, 0, 4);
+        gen_mask[lanes[j]] = mask;
+        gen_lead[lanes[j]] = lead;
+        lowest = 0;
+        while (!mask[lowest]) lowest++;
+        first[j] = 2048 * lead + 256 * lowest + fine[j];
+      end
+      plan(slot, 3, 1'b1, 4);
+      finish_plan();
+
+      ring_expect(1, 4, 32'h0002_0000 | 32'(slot), "first edges: snapshot valid");
+      for (int j = 0; j < 2; j++) ring_expect(1, 'h12 + 5 * (2 + j), 32'(first[j]), $sformatf("first edges: NW lane %0d first", 2 + j));
+    end
+    for (int j = 0; j < 2; j++) gen_lead[lanes[j]] = 0;
   endtask
 
   // ------------------------------------------------------------ run: frequency offset
@@ -1339,6 +1411,7 @@ module skathi_bcr_tb;
       gen_jitter[n] = 0;
       gen_mode[n] = 0;
       gen_lead[n] = 0;
+      gen_mask[n] = '0;
       gen_always[n] = 1'b0;
     end
     for (int i = 0; i < 256; i++) mask_hist[i] = '0;
