@@ -354,24 +354,34 @@ changed. A few choices are not the tools' defaults:
 - Global placement is timing-driven, which keeps each lane loop within a few hundred
   microns. The feedthrough nets are kept out of its buffering, because the repair
   stage buffers them at both ends.
+- Below the south-west corner of each north SRAM, the wires from the west end and
+  from the gap turn east along the strip, which blocks Metal1 to Metal4. Global
+  placement had filled these corners to about 95%, and they held nearly every router
+  violation of runs R3 and R4. A blockage of 50% there (200 x 120 um at the west end,
+  200 x 210 um at the gap) steers global placement and is taken out after it.
 - Only detailed placement keeps a site of padding beside each cell. Every later
   legalization places the tree's and the repairs' new cells in the free sites, so that
   packed logic is not pushed away (run C2).
 - The tree has sg13g2_buf_4 and buf_8 in clusters of at most eight sinks, a buf_16
   root and a repeater every 200 um, and the SRAM clock branch of its own.
-- Global route keeps 20% of Metal2 and 10% of Metal3 for pin access and detailed
-  routing, and must end with no overflow. Each partition input gets an antenna diode
+- Global route keeps 30% of Metal2 and 10% of Metal3 in the partition (20% of
+  Metal2 at the top) for pin access, and must end with no overflow. At 20% the
+  partition's global route left Metal4 at 9% and the router's violations were
+  mostly Metal2 shorts (run R4). Each partition input gets an antenna diode
   at its first load, because the top sees the partition only through an abstract
   without antenna figures.
 - Fill cells (no decap) are placed before detailed routing, which then routes
-  around them. The partition's route stops after six iterations, because it stalls
-  in two corners of the north SRAMs (runs R3 and R4).
+  around them. The partition's route stops after twelve iterations, because it
+  stalled in two corners of the north SRAMs before they were thinned out (runs R3
+  and R4).
 - The ECO stage times the routed database with extracted wires. Where setup, hold or
-  a driver's load fails (a load counts with sign-off's 1.12 capacitance factor), it
-  resizes, swaps pins and buffers, reroutes the touched nets, and keeps the result
-  only if nothing got worse. Nets that it changes are estimated with Metal5 at the
-  extracted 2.04e-4 pF/um, because the kit's figure of 8.57e-5 pF/um is less than
-  half of what extraction finds.
+  a driver's load fails (a load counts with sign-off's 1.12 capacitance factor), or
+  the route left violations, it resizes, swaps pins and buffers, and reroutes the
+  touched nets together with every violation, with the route's own cap. It keeps the
+  result only if it has fewer router violations, or as many and no worse timing or
+  loads, because a clean route cannot be had later and slack still can.
+- Every stage estimates Metal5 wires at the extracted 2.04e-4 pF/um, because the
+  kit's figure of 8.57e-5 pF/um is less than half of what extraction finds (run T2).
 
 Partition port budgets
 ----------------------

@@ -6,6 +6,7 @@ global_connect
 set fillers { sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 }
 set block [ord::get_db_block]
 set antennas_before [check_antennas]
+file delete -force $level_dir/eco_drc.rpt
 
 # Nets named like an instance
 # The SPEF reader takes such a net's nodes for that instance's pins and
@@ -73,8 +74,21 @@ set hold_tns [total_negative_slack -min]
 set electrical [load_margin]
 puts [format "eco: worst driver load %.3f of its capacitance or slew limit left" $electrical]
 
-if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical >= $rc_margin } {
-  puts "eco: no setup, hold, capacitance or slew violation, database saved unchanged"
+# router violations that the route stage left
+proc route_violations { report } {
+  if { ![file exists $report] } {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+set violations [route_violations $level_dir/route_drc.rpt]
+puts "eco: $violations router violations left by the route"
+
+if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical >= $rc_margin && $violations == 0 } {
+  puts "eco: no setup, hold, capacitance, slew or router violation, database saved unchanged"
   file copy -force $level_dir/$::env(PREVIOUS_STAGE).odb $level_dir/eco.odb
   report_stage_time
   exit
@@ -135,11 +149,11 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# Reroute of the changed nets. After a capped route the router gets two
-# iterations, because it also works on every violation that the route left.
+# Reroute of the changed nets and of every violation that the route left,
+# with the route's own cap
 set eco_iterations 64
-if { [info exists route_iterations] && $route_iterations < 64 } {
-  set eco_iterations 2
+if { [info exists route_iterations] } {
+  set eco_iterations $route_iterations
 }
 global_route -end_incremental -congestion_report_file $level_dir/congestion_eco.rpt
 detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1
@@ -159,12 +173,17 @@ global_connect
 save_stage eco
 annotate_parasitics
 
-# An ECO that loses slack or adds overloaded drivers is not kept
+# An ECO that leaves more router violations is not kept, nor one that leaves
+# as many and loses slack or adds overloaded drivers. Fewer router violations
+# win over slack, which a later ECO can still repair.
 set electrical_after [load_margin]
+set violations_after [route_violations $level_dir/eco_drc.rpt]
 puts [format "eco: worst driver load %.3f of its limit left after the ECO" $electrical_after]
-if { [total_negative_slack -max] < $setup_tns || [total_negative_slack -min] < $hold_tns
-     || ($electrical_after < $electrical && $electrical_after < $rc_margin) } {
-  puts "eco: total negative slack or the worst driver load got worse, database saved unchanged"
+puts "eco: $violations_after router violations after the ECO, $violations before"
+set worse [expr { [total_negative_slack -max] < $setup_tns || [total_negative_slack -min] < $hold_tns
+                  || ($electrical_after < $electrical && $electrical_after < $rc_margin) }]
+if { $violations_after > $violations || ($violations_after == $violations && $worse) } {
+  puts "eco: router violations, total negative slack or the worst driver load got worse, database saved unchanged"
   file copy -force $level_dir/$::env(PREVIOUS_STAGE).odb $level_dir/eco.odb
 }
 report_stage_time
