@@ -20,9 +20,11 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
-# Sign-off's slow corner takes the extracted capacitance times 1.12, so a
-# driver counts as overloaded here once it is within 1 - 1/1.12 of its limit.
-set rc_margin [expr { 1.0 - 1.0 / 1.12 }]
+# The extraction rules are nominal only, and sign-off times the slow corner
+# with their capacitance times 1.12 and the fast one times 0.88. The ECO reads
+# its extraction the same way, so slack and loads here are sign-off's. In run
+# R5 the nominal reading gave -0.010 ns where sign-off found -0.302 ns.
+set rc_margin 0.0
 proc load_margin { } {
   return [expr { min([sta::max_capacitance_check_slack] / [sta::max_capacitance_check_limit],
                      [sta::max_slew_check_slack] / [sta::max_slew_check_limit]) }]
@@ -33,11 +35,14 @@ proc annotate_parasitics { } {
   global kit_dir level level_dir
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   file delete $level.totCap
-  write_spef $level_dir/eco.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $level_dir/eco_slow.spef
+  adjust_rc -cc_factor [expr { 0.88 / 1.12 }] -gndc_factor [expr { 0.88 / 1.12 }]
+  write_spef $level_dir/eco_fast.spef
   foreach corner { slow fast } {
-    read_spef -corner $corner $level_dir/eco.spef
+    read_spef -corner $corner $level_dir/eco_$corner.spef
+    file delete $level_dir/eco_$corner.spef
   }
-  file delete $level_dir/eco.spef
   report_parasitic_annotation
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -123,7 +128,7 @@ if { $electrical < $rc_margin } {
   repair_design -cap_margin 12 -slew_margin 12
 }
 if { $setup_slack < 0 } {
-  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap" -skip_gate_cloning \
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_gate_cloning \
     -repair_tns 100 -max_passes 20
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -max_passes 20
