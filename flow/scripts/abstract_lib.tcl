@@ -38,5 +38,11 @@ if { $source eq "final" } {
   set_wire_rc -clock -resistance 0 -capacitance 0
   estimate_parasitics -placement
 }
+# mean register insertion behind the clock pin, which the top's tree
+# balances against its own registers
+set file [open $level_dir/abstract/${level}_$corner.insertion w]
+puts $file [format "%.4f" [mean_clock_arrival core_clk]]
+close $file
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $level_dir/abstract/${level}_$corner.lib
 puts "abstract: $level_dir/abstract/${level}_$corner.lib"

@@ -58,6 +58,48 @@ proc add_repeater { master name input x y } {
   return $output
 }
 
+# Over the lane-phase pins the channels have no TopMetal1 (pdn.tcl), so a cell
+# there draws its current along the Metal1 rails from the straps beside the
+# gap. A clock branch buffer in that gap dropped VDD by 17.6 mV in run T3, so
+# a repeater that falls in a gap is moved along the channel to the nearest
+# VDD strap. The keep-outs stay in the database until route_preparation.tcl.
+proc beside_strap { x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set point_x [expr { round($x * $dbu) }]
+  set point_y [expr { round($y * $dbu) }]
+  set gap ""
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [[$box getTechLayer] getName] eq "TopMetal1"
+         && $point_x > [$box xMin] && $point_x < [$box xMax]
+         && $point_y > [$box yMin] && $point_y < [$box yMax] } {
+      set gap $box
+    }
+  }
+  if { $gap eq "" } {
+    return [list $x $y]
+  }
+
+  set best ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach strap [$swire getWires] {
+      if { [$strap isVia] || [[$strap getTechLayer] getName] ne "TopMetal1"
+           || $point_y < [$strap yMin] || $point_y > [$strap yMax] } {
+        continue
+      }
+      set strap_x [expr { ([$strap xMin] + [$strap xMax]) / 2 }]
+      if { $best eq "" || abs($strap_x - $point_x) < abs($best - $point_x) } {
+        set best $strap_x
+      }
+    }
+  }
+  if { $best eq "" } {
+    fail [format "no VDD strap on TopMetal1 beside the keep-out at (%.2f, %.2f)" $x $y]
+  }
+  return [list [um $best] $y]
+}
+
 # Stages at most spacing apart along a path, the first offset steps from its
 # start. Returns the net of the last one.
 proc lay_repeaters { master name input path spacing offset } {
@@ -65,7 +107,8 @@ proc lay_repeaters { master name input path spacing offset } {
   set stages [expr { max(1, int(ceil($length / $spacing))) }]
   set net $input
   for { set stage 0 } { $stage < $stages } { incr stage } {
-    set net [add_repeater $master ${name}_$stage $net {*}[point_on $path [expr { $length * ($stage + $offset) / $stages }]]]
+    set point [beside_strap {*}[point_on $path [expr { $length * ($stage + $offset) / $stages }]]]
+    set net [add_repeater $master ${name}_$stage $net {*}$point]
   }
   return $net
 }

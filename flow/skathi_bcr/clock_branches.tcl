@@ -26,19 +26,24 @@ proc insert_stages { name net loads count x y } {
   }
 }
 
-# The timing view puts the partition's latest register max_clock_tree_path
-# behind its clock pin, about 0.1 ns past the registers' mean. The partitions
-# therefore come out slightly early, the safe side for hold on their inputs.
+# The partition's mean register insertion comes from its abstract stage. The
+# timing view's max_clock_tree_path is the latest register's, about 0.1 ns
+# past the mean, and balancing on it left the partitions early at the fast
+# corner, which flat timing found as -0.101 ns of hold on seq_first (runs R4
+# and T3).
 proc partition_insertion { corner } {
   global build_dir
-  set file [open $build_dir/bcr_quad/abstract/bcr_quad_$corner.lib]
-  set text [read $file]
-  close $file
-  if { ![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-         $text -> rise fall] } {
-    fail "bcr_quad_$corner.lib gives no max_clock_tree_path on clk"
+  set path $build_dir/bcr_quad/abstract/bcr_quad_$corner.insertion
+  if { ![file exists $path] } {
+    fail "bcr_quad has no mean register insertion at $corner ($path)"
   }
-  return [expr { ($rise + $fall) / 2 }]
+  set file [open $path]
+  set insertion [string trim [read $file]]
+  close $file
+  if { ![string is double -strict $insertion] } {
+    fail "$path holds no figure"
+  }
+  return $insertion
 }
 
 proc pin_arrival { pin corner } {

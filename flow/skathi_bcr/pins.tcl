@@ -64,7 +64,7 @@ set north_pins [concat \
   seq_valid [bus seq_slot 10] [bus seq_length 4] seq_first \
   log_valid log_ready [bus log_data 64] \
   clk rst_n ring_clk ring_rst_n ring_in ring_out \
-  scan_en test_mode [bus scan_in 20] [bus scan_out 20]]
+  scan_en test_mode [lrange [bus scan_in 20] 16 end] [bus scan_out 20]]
 set pitch 1.92
 set x [expr { round(($die_w - $pitch * [llength $north_pins]) / 2 / 0.48) * 0.48 }]
 set index 0
@@ -72,4 +72,23 @@ foreach name $north_pins {
   put_pin $name [lindex { Metal2 Metal4 } [expr { $index % 2 }]] $x $die_h
   set x [expr { $x + $pitch }]
   incr index
+}
+
+# partition chains' scan inputs, straight above their up_scan_in pins
+# A south partition's chain passes the north partition's feedthrough before
+# its first flop, and the 4.5 ns port budget leaves the top about 0.2 ns for
+# the strip. Brought in from the middle of the edge, scan_in[15] missed by
+# 0.33 ns (run T3).
+foreach column { w e } first { 0 8 } {
+  set north [only_instance bcr_quad u_quad_n$column]
+  set sum 0.0
+  for { set bit 0 } { $bit < 8 } { incr bit } {
+    lassign [partition_pin $north "up_scan_in\[$bit\]"] layer pin_x pin_y
+    set sum [expr { $sum + $pin_x }]
+  }
+  set x [expr { round(($sum / 8 - 3.5 * $pitch) / 0.48) * 0.48 }]
+  for { set bit 0 } { $bit < 8 } { incr bit } {
+    put_pin "scan_in\[[expr { $first + $bit }]\]" [lindex { Metal2 Metal4 } [expr { $bit % 2 }]] $x $die_h
+    set x [expr { $x + $pitch }]
+  }
 }

@@ -17,7 +17,11 @@ set signal_layers Metal2-TopMetal2
 # supply straps
 set top_strap_width 5.0
 set top_strap_pitch 75.6
-set top_strap_offset 20.0
+# A VDD strap lies over the channel between the partition rows, so that the
+# channel's TopMetal1 stubs reach TopMetal2. At an offset of 20 um it
+# overlapped them by 0.64 um, took two vias, and a clock branch buffer there
+# dropped VDD by 1.47% (run T3).
+set top_strap_offset 17.0
 set strap_width 2.2
 set strap_pitch 75.6
 set strap_offset 13.6
@@ -40,6 +44,11 @@ set hold_margin 0.05
 set clock_layers Metal3-Metal5
 set route_adjustments { Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0 }
 set level_route_preparation route_preparation.tcl
+
+# Longest net before global route. A partition's output pins have no load
+# limit in its abstract, so no repair buffers their nets, and nw's
+# up_lane_phase[18] drove 1,115 um and 21 loads at a 2.19 ns slew.
+set max_wire_length 800
 
 # Channel feeds run on Metal4 and Metal5 at a quarter of the estimate's
 # resistance. At 600 um a sg13g2_buf_16 still gives about 0.2 ns of slew.

@@ -75,6 +75,10 @@ foreach name $feeds {
 }
 puts "channel feeds: [llength $feeds]"
 
+# long nets, the partitions' outputs among them
+repair_design -max_wire_length $max_wire_length
+legalize
+
 # TopMetal1 keep-outs of the pdn stage
 foreach obstruction [$block getObstructions] {
   if { [[[$obstruction getBBox] getTechLayer] getName] eq "TopMetal1" } {
