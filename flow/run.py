@@ -72,7 +72,7 @@ def stages(level):
             ("cts", "detail_place", openroad_stage(level, "cts.tcl", own_scripts(level, "clock_branches.tcl", "channels.tcl"))),
             ("global_route", "cts", openroad_stage(level, "global_route.tcl", own_scripts(level, "route_preparation.tcl", "channels.tcl"))),
             ("detail_route", "global_route", openroad_stage(level, "detail_route.tcl")),
-            ("eco", "detail_route", openroad_stage(level, "eco.tcl")),
+            ("eco", "detail_route", openroad_stage(level, "eco.tcl", shared_scripts=["scale_spef.py"])),
             ("final", "eco", openroad_stage(level, "final.tcl")),
             ("final_report", "final", openroad_stage(level, "final_report.tcl"))]
     gds = {"kind": "gds", "files": [os.path.join(SCRIPTS, "gds.sh")]}

@@ -5,7 +5,6 @@ global_connect
 
 set fillers { sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 }
 set block [ord::get_db_block]
-set antennas_before [check_antennas]
 file delete -force $level_dir/eco_drc.rpt
 
 # Nets named like an instance
@@ -23,7 +22,9 @@ puts "nets renamed apart from instances: $renamed"
 # The extraction rules are nominal only, and sign-off times the slow corner
 # with their capacitance times 1.12 and the fast one times 0.88. The ECO reads
 # its extraction the same way, so slack and loads here are sign-off's. In run
-# R5 the nominal reading gave -0.010 ns where sign-off found -0.302 ns.
+# R5 the nominal reading gave -0.010 ns where sign-off found -0.302 ns. The
+# SPEF is scaled as text, because adjust_rc scales from the first extraction
+# of the session and gave nonsense after the reroute.
 set rc_margin 0.0
 proc load_margin { } {
   return [expr { min([sta::max_capacitance_check_slack] / [sta::max_capacitance_check_limit],
@@ -35,14 +36,13 @@ proc annotate_parasitics { } {
   global kit_dir level level_dir
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   file delete $level.totCap
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $level_dir/eco_slow.spef
-  adjust_rc -cc_factor [expr { 0.88 / 1.12 }] -gndc_factor [expr { 0.88 / 1.12 }]
-  write_spef $level_dir/eco_fast.spef
-  foreach corner { slow fast } {
+  write_spef $level_dir/eco.spef
+  foreach { corner factor } { slow 1.12 fast 0.88 } {
+    exec python3 $::env(FLOW_DIR)/scripts/scale_spef.py $level_dir/eco.spef $level_dir/eco_$corner.spef $factor
     read_spef -corner $corner $level_dir/eco_$corner.spef
     file delete $level_dir/eco_$corner.spef
   }
+  file delete $level_dir/eco.spef
   report_parasitic_annotation
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -128,7 +128,7 @@ if { $electrical < $rc_margin } {
   repair_design -cap_margin 12 -slew_margin 12
 }
 if { $setup_slack < 0 } {
-  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_gate_cloning \
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,split" -skip_gate_cloning \
     -repair_tns 100 -max_passes 20
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -max_passes 20
@@ -163,13 +163,15 @@ if { [info exists route_iterations] } {
 global_route -end_incremental -congestion_report_file $level_dir/congestion_eco.rpt
 detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1
 
-# antennas the reroute added
-if { [check_antennas] > $antennas_before } {
+# antennas, two rounds at most
+set antenna_rounds 0
+while { [check_antennas] > 0 && $antenna_rounds < 2 } {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
   filler_placement $fillers
   global_connect
   detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1
+  incr antenna_rounds
 }
 check_antennas -report_file $level_dir/eco_antennas.rpt
 global_connect

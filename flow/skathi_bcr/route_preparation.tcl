@@ -63,6 +63,13 @@ foreach inst [concat [instances_of bcr_quad u_quad_sw] [instances_of bcr_quad u_
 global_connect
 legalize
 
+# long nets, the partitions' outputs among them
+# This comes before the feeds are marked, because a marked repeater's input
+# stops the repair from buffering its source net.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+legalize
+
 # The setup repair after global route would take the repeaters out again.
 # They are marked only now, because global_connect passes over such cells.
 foreach name $feeds {
@@ -74,10 +81,6 @@ foreach name $feeds {
   }
 }
 puts "channel feeds: [llength $feeds]"
-
-# long nets, the partitions' outputs among them
-repair_design -max_wire_length $max_wire_length
-legalize
 
 # TopMetal1 keep-outs of the pdn stage
 foreach obstruction [$block getObstructions] {
