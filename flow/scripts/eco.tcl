@@ -127,8 +127,10 @@ remove_fillers
 if { $electrical < $rc_margin } {
   repair_design -cap_margin 12 -slew_margin 12
 }
+# Sizing and pin swaps only: the buffering moves need global routes, which
+# the routed nets no longer have (RSZ-0074).
 if { $setup_slack < 0 } {
-  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,split" -skip_gate_cloning \
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_gate_cloning \
     -repair_tns 100 -max_passes 20
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -max_passes 20
