@@ -316,12 +316,26 @@ south-partition traffic uses the cascade through the north neighbour.
 The partitions' clock pins are not sinks of the top's tree. Each gets a branch of
 sg13g2_buf_16 from the clock port along the channels, and all four branches are laid
 2,570 um long (run T3), so that they arrive together with estimated and routed wires. The top's
-own tree is then delayed to meet the partitions' registers, whose insertion delay comes
-from the partition's timing view (about 1.6 ns at the slow corner). Because the
+own tree is then delayed to meet the partitions' registers, whose mean insertion delay
+behind the clock pin the partition's abstract stage writes beside its timing views
+(1.39 ns at the slow corner and 0.63 ns at the fast one, run R5). The timing view's
+``max_clock_tree_path`` is the latest register's, about 0.1 ns past the mean, and
+balancing on it left the partitions early, which flat timing showed as -0.101 ns of
+hold on ``seq_first`` at the fast corner (runs R4 and T3). Because the
 partition's tree and a buffer chain scale differently between corners, the two meet
 within about 0.1 to 0.2 ns at slow and fast rather than exactly (run T1). Reset, scan
 enable and test mode reach the south partitions on buffer chains down the middle
-channel.
+channel. A repeater of a branch or a chain that would fall where the top leaves
+TopMetal1 out over the lane-phase pins is moved along the channel to the nearest VDD
+strap.
+
+The block's ``scan_in[0:15]`` enter on the north edge straight above the north
+partitions' ``up_scan_in`` pins. A south partition's chain passes its north
+neighbour's feedthrough before its first flop, and the 4.5 ns port budget leaves the
+top about 0.2 ns for the strip, so a pin in the middle of the edge missed by 0.33 ns
+(run T3). Nets longer than 800 um are buffered before global route, because a
+partition's output pins carry no load limit in its abstract and no repair would touch
+their nets otherwise.
 
 Every lane crosses exactly one partition besides its own, with no added cycle: the
 timestamps of an east lane cross its west partner's feedthrough, and the recovered
@@ -336,7 +350,10 @@ The partition has Metal1 rails, Metal5 straps over the SRAMs (which block Metal1
 Metal4 and bring their supplies up on Metal4) and TopMetal1 straps that are its supply
 pins. The top has TopMetal2 straps over the whole block joined to the partitions'
 TopMetal1 pins, TopMetal1 straps in the north strip, and TopMetal1 pairs with Metal1
-rails in the channels and margins where cells are placed. The 3% static drop is shared
+rails in the channels and margins where cells are placed. The TopMetal2 straps are laid
+so that a VDD strap and a VSS strap lie over the channel between the partition rows;
+with the VDD strap 5 um higher it overlapped the channel's TopMetal1 stubs by 0.64 um,
+took two vias, and the clock buffers there dropped VDD by 1.47% (run T3). The 3% static drop is shared
 as 2.0% inside the partition and 1.0% in the top's grid, because the drops add and the
 top's grid is thick metal only.
 
