@@ -77,3 +77,36 @@ routes, RSZ-0074), moved the two paths by a few picoseconds: the second ECO ende
 -0.306 ns and -0.061 ns in sign-off's reading. The repair before routing must see the
 same scaling, so that the paths leave global route with margin; that changes every stage
 and was not run here.
+
+The third ECO, with the scaled reading and up to two antenna rounds, ended at 0 router
+violations, 0 antenna nets, and -0.306 ns in its own reading, so its database is the
+run's result. ``signoff run signoff/bcr_quad.toml --record`` on it::
+
+    SIGNOFF FAIL bcr_quad (not signed off): 26 passed; failed: drc, goals, record;
+      open: slack; not applicable: frozen, rebuilt, levels, faults
+    fail setup/func/slow_1p08V_125C: -0.30579 ns, u_lane2/u_preamble/relock_delta[1]$_DFF_PN0_/Q
+         to u_lane2/u_loop/tap_sum[12]$_DFF_PN0_/D; 2 of 9201 endpoints miss, by 0.4849 ns in all
+    fail output_setup/func/slow_1p08V_125C: -0.060643 ns, up_win_slot[0] to dn_win_slot[0];
+         1 of 630 endpoints miss
+
+drc, goals and record failed only because their rows in signoff/pending named both
+levels, and the partition now passes them (0 DRC markers from 862 rules, the three bench
+goals met, 17 figures written to runs/signoff.csv). On the worst path an
+``sg13g2_xnor2_1`` drives 70.7 fF at a 0.93 ns slew to a buffer in front of
+``tap_sum[12]``. The repair after global route saw that wire at its nominal capacitance,
+and the routed database allows no buffer. ``make scan-sim SCAN_LEVEL=bcr_quad`` passed 4
+of 4 chains on this netlist.
+
+=====================================  ==============  ==============
+Sign-off figure                        R4              R5
+=====================================  ==============  ==============
+setup, func, slow                      -1.175 ns       -0.306 ns
+output setup, func, slow               -0.071 ns       -0.061 ns
+hold, func, fast                       met             +0.100 ns
+router violations / antenna nets       588 shorts / 7  0 / 0
+LVS                                    178 shorts      clean
+DRC (KLayout deck)                     not finished    0
+IR drop VDD / VSS                      0.08 / 0.15%    0.12 / 0.08%
+register skew, slow                    not read        0.264 ns
+cell area                              not read        737,837 um2
+=====================================  ==============  ==============
