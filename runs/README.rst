@@ -36,4 +36,5 @@ T3     skathi_bcr  full sign-off     -0.334       -0.399      met       0       
 R4     bcr_quad    full sign-off     -1.175       -4.085      met       0         1,988  n/a             r4_partition_capped_route.rst
 B3     bcr_quad    RTL mutants       n/a          n/a         n/a       n/a       n/a    n/a             b3_partition_mutants.rst
 R5     bcr_quad    full sign-off     -0.306       -0.485      +0.100    0         0      737,837         r5_partition_clean_route.rst
+T4     skathi_bcr  full sign-off     -0.104       -0.200      met       0         0      n/a             t4_top_routed.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

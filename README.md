@@ -11,15 +11,15 @@ four 512x64 SRAMs each) and the top level `skathi_bcr`.
 
 ![skathi_bcr routed](doc/images/skathi_bcr_routed.png)
 
-The picture shows `skathi_bcr` after detailed routing (run T3 in runs/): the four
+The picture shows `skathi_bcr` after detailed routing (run T4 in runs/): the four
 partitions in the south, with the clock branches and the feeds to the south partitions
 in the channels, and the top-level units in the north strip.
 
-**Status: not signed off.** Both levels are placed, scan-stitched, clock-tree built,
-globally routed with no overflow and detailed-routed. The top routes clean (run T3). The
-partition's route stops at its cap of six iterations with 1,988 violations in two corners
-of the north SRAMs (runs R3 and R4), so its GDS is dirty and so is the block's. RTL
-freeze is not declared. Every open check is listed in signoff/pending.
+**Status: not signed off.** Both levels route with no violation and have a GDS. The
+partition `bcr_quad` passes every sign-off group but slack, among them DRC by the kit's
+deck and LVS (run R5). Its setup misses by 0.306 ns at the slow corner, and the top's
+by 0.104 ns (run T4). The top's whole run had not finished its DRC when this was
+written. Every open check is listed in signoff/pending.
 
 ## Targets and results
 
@@ -34,22 +34,35 @@ command's, with extracted wires.
 | Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 |
 | Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 |
 | Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 |
-| Core clock, slow corner | 8.695 ns | `skathi_bcr` sign-off setup -0.334 ns in `func` on 2 scan-input paths (+0.222 ns with the partition's earlier view); `bcr_quad` sign-off -1.175 ns on 7 endpoints; flat -1.175 ns | T3, R4 |
-| Hold, fast corner | met | both levels' sign-off runs meet hold; flat -0.101 ns (not yet read) | T3, R4 |
-| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1; 47.1% at the floorplan, 53.2% at global route | R2 |
-| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1 | T3 |
-| Channels | at most 25 um | 20.16 um | T3 |
-| SRAM clock advance | about 1.0 ns | 1.08 ns at global route (slow corner) | R2 |
-| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.264 ns slow, 0.168 ns fast; `skathi_bcr` 0.285 ns slow, 0.223 ns fast | R2, T3 |
+| Core clock, slow corner | 8.695 ns | `bcr_quad` sign-off setup -0.306 ns on 2 endpoints, output budget -0.061 ns; `skathi_bcr` -0.104 ns on 3 lane-phase paths into `u_skew`; flat -0.306 ns | R5, T4 |
+| Hold, fast corner | met | `bcr_quad` +0.100 ns, `skathi_bcr` met in every mode and corner; flat +0.096 ns | R5, T4 |
+| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1; 47.1% at the floorplan, 53.2% at global route, 53.4% routed | R5 |
+| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1 | T4 |
+| Channels | at most 25 um | 20.16 um | T4 |
+| SRAM clock advance | about 1.0 ns | 1.09 ns after the tree (slow corner) | R5 |
+| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.264 ns slow (sign-off); `skathi_bcr` 0.277 ns slow, 0.215 ns fast | R5, T4 |
 | Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 |
 | Top size | 13,000 cells planned | 11,974 cells synthesized | T1 |
-| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R4 |
+| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R5, T4 |
 | Reset, four-state | no control output unknown | pass (`make reset-sim`) | CI |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | CI |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` draw passes (CI); `bcr_quad` draw 23 of 30 (76.7%), a miss | CI, R4 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` draw passes (CI); `bcr_quad` draw 28 of 30 (93.3%) and 16 of 20 (80%) | CI, R5 |
 | Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.08% VDD, 0.15% VSS; `skathi_bcr` VDD 1.47% (a miss) | R4, T3 |
-| Detailed routing | clean | `skathi_bcr` 0 violations; `bcr_quad` 1,988 after its capped route | T3, R4 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.12% VDD, 0.08% VSS; `skathi_bcr` 0.62% VDD, 0.06% VSS | R5, T4 |
+| Detailed routing | clean | 0 violations and 0 antenna nets at both levels | R5, T4 |
+| DRC and LVS | clean | `bcr_quad` 0 DRC markers from 862 rules of the kit's deck, LVS clean; `skathi_bcr` DRC not finished, LVS waits on a signed-off partition | R5, T4 |
+
+## RTL freeze
+
+The RTL is frozen at commit ddc40b0, the last change to rtl/ (the skew unit registers
+the lane-phase differences before its compares). Every later run builds that RTL, and
+a change to it from here on is an ECO: a patch in eco/ that make applies to a copy, with
+a sign-off configuration of its own.
+
+| Level | Outline | Area | Run |
+|---|---|---|---|
+| `bcr_quad` | 2003.52 x 1001.70 um, 2.00:1 | die 2.007 mm2, core 1.982 mm2, four SRAMs 0.600 mm2, standard cells 0.738 mm2 (53.4% of the core less the SRAMs) | R5 |
+| `skathi_bcr` | 4077.12 x 2551.50 um, 1.60:1 | die 10.403 mm2, four partitions 8.028 mm2, channels 20.16 um | T4 |
 
 ## Tools
 
