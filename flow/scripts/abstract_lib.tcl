@@ -18,7 +18,7 @@ set ::clock_tree_built $tree_built
 read_constraints $::env(SDC_PATH)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-wire_models
+wire_models $corner
 set_routing_layers -signal $signal_layers
 
 # A partition with a tree is timed with it, and with its extracted wires once

@@ -40,12 +40,56 @@ proc read_views { { corners slow } } {
 # Wire estimates
 # The kit gives Metal5 8.57e-5 pF/um, where the extraction finds about
 # 2.0e-4 pF/um (median of the top's 316 Metal5 nets over 100 um, run T2).
-# With the kit's figure the repairs before routing see long Metal5 nets at
-# less than half their load, which sign-off then finds (run R4). The
-# resistance must be given again, because set_layer_rc sets an omitted one to 0.
-proc wire_models { } {
-  source $::env(KIT_DIR)/setRC.tcl
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.04E-04
+# Sign-off times the slow corner with the extracted capacitance times 1.12
+# and the fast one times 0.88, so every estimate is scaled the same way. With
+# the nominal figures the partition left global route at -0.214 ns and signed
+# off at -0.306 ns (run R5); scaled, global route ends at +0.012 ns (trial
+# X4). A session with one corner is taken at the one named, slow by default.
+# The resistance is given again each time, because set_layer_rc sets an
+# omitted one to 0.
+proc wire_models { { single slow } } {
+  set file [open $::env(KIT_DIR)/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  array set factor { slow 1.12 typ 1.0 fast 0.88 }
+
+  # Layers that the kit's file leaves out (TopMetal1, TopMetal2) take the
+  # technology's sheet and edge figures, as the estimate does by itself,
+  # because a figure given for one corner clears the rest of that corner.
+  set figures {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getRoutingLevel] > 0 } {
+      set width [expr { [$layer getWidth] / 1000.0 }]
+      dict set figures [$layer getName] [list [expr { [$layer getResistance] / $width / 1000.0 }] \
+        [expr { [$layer getCapacitance] * $width + 2 * [$layer getEdgeCapacitance] }]]
+    }
+  }
+  set kit_layers 0
+  foreach line $lines {
+    if { [regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap] } {
+      dict set figures $layer [list $res $cap]
+      incr kit_layers
+    }
+  }
+  if { $kit_layers == 0 } {
+    fail "no layer figures read from the kit's setRC.tcl"
+  }
+  dict set figures Metal5 [list [lindex [dict get $figures Metal5] 0] 2.04E-04]
+
+  foreach scene [sta::scenes] {
+    set scale [expr { [info exists factor($scene)] ? $factor($scene) : $factor($single) }]
+    dict for { layer figure } $figures {
+      lassign $figure res cap
+      set_layer_rc -layer $layer -resistance $res -capacitance [expr { $cap * $scale }] -corner $scene
+    }
+    foreach line $lines {
+      if { [regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via res] } {
+        set_layer_rc -via $via -resistance $res -corner $scene
+      } elseif { [regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap] } {
+        set_wire_rc -$kind -resistance $res -capacitance [expr { $cap * $scale }] -corner $scene
+      }
+    }
+  }
 }
 
 # After the tree the SDC is read with the clocks propagated, so that the port
