@@ -399,6 +399,10 @@ changed. A few choices are not the tools' defaults:
   loads, because a clean route cannot be had later and slack still can.
 - Every stage estimates Metal5 wires at the extracted 2.04e-4 pF/um, because the
   kit's figure of 8.57e-5 pF/um is less than half of what extraction finds (run T2).
+  Every estimate then takes sign-off's corner factors, the capacitance times 1.12 at
+  the slow corner and times 0.88 at the fast one, because sign-off scales the nominal
+  extraction that way and the nominal estimates left the partition 0.3 ns short after
+  routing (run R5).
 
 Partition port budgets
 ----------------------
