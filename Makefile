@@ -240,22 +240,31 @@ reset-sim-selftest:
 # Full rebuild and sign-off
 # ---------------------------------------------------------------------------
 # Every level from synthesis to GDS and its views, then the sign-off command on
-# the partition and the top, then the project's own scripts. Each step runs
-# even when an earlier one failed, and the summary counts them.
+# the partition and the top, then the project's own scripts. The partition's
+# sign-off runs beside the top's flow, which needs only the partition's views.
+# Each step runs even when an earlier one failed, and the summary counts them.
 SIGNOFF_DIR = build/signoff_all
+QUAD_CORES ?= 14
+TOP_CORES ?= 8
+QUAD_SIGNOFF_CORES ?= 6
+TOP_SIGNOFF_CORES ?= 14
 
 .PHONY: signoff
 signoff:
+	rm -rf $(SIGNOFF_DIR)
 	mkdir -p $(SIGNOFF_DIR)
-	@start=$$(date +%s); passed=0; failed=0; \
-	step() { name=$$1; shift; echo "== signoff: $$name"; \
-	  if "$$@" > $(SIGNOFF_DIR)/$$name.log 2>&1; then passed=$$((passed+1)); echo "signoff $$name: pass"; \
-	  else failed=$$((failed+1)); echo "signoff $$name: FAIL"; tail -n 20 $(SIGNOFF_DIR)/$$name.log; fi; \
-	  tail -n 1 $(SIGNOFF_DIR)/$$name.log; }; \
-	step quad-flow $(MAKE) quad-gds quad-final_report quad-abstract; \
-	step quad-signoff signoff run signoff/bcr_quad.toml; \
-	step top-flow $(MAKE) top-gds top-final_report; \
-	step top-signoff signoff run signoff/skathi_bcr.toml; \
+	@start=$$(date +%s); \
+	step() { name=$$1; shift; echo "== signoff: $$name"; begin=$$(date +%s); \
+	  if "$$@" > $(SIGNOFF_DIR)/$$name.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  minutes=$$(( ($$(date +%s) - begin) / 60 )); \
+	  echo "$$result $$minutes" > $(SIGNOFF_DIR)/$$name.result; \
+	  echo "signoff $$name: $$result in $$minutes min"; \
+	  if [ $$result = FAIL ]; then tail -n 20 $(SIGNOFF_DIR)/$$name.log; else tail -n 1 $(SIGNOFF_DIR)/$$name.log; fi; }; \
+	step quad-flow $(MAKE) quad-gds quad-final_report quad-abstract NUM_CORES=$(QUAD_CORES); \
+	step quad-signoff signoff run signoff/bcr_quad.toml --record -j $(QUAD_SIGNOFF_CORES) & \
+	step top-flow $(MAKE) top-gds top-final_report NUM_CORES=$(TOP_CORES); \
+	wait; \
+	step top-signoff signoff run signoff/skathi_bcr.toml --record -j $(TOP_SIGNOFF_CORES); \
 	step quad-floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=bcr_quad FLOORPLAN_ODB=build/bcr_quad/final.odb; \
 	step top-floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=skathi_bcr FLOORPLAN_ODB=build/skathi_bcr/final.odb; \
 	step quad-clock-tree $(MAKE) check-clock-tree LEVEL=bcr_quad CLOCK_TREE_ODB=build/bcr_quad/final.odb; \
@@ -265,6 +274,8 @@ signoff:
 	step quad-scan-sim $(MAKE) scan-sim SCAN_LEVEL=bcr_quad; \
 	step top-scan-sim $(MAKE) scan-sim SCAN_LEVEL=skathi_bcr; \
 	step scan-sim-selftest $(MAKE) scan-sim-selftest; \
+	passed=$$(cat $(SIGNOFF_DIR)/*.result | grep -c '^pass'); \
+	failed=$$(cat $(SIGNOFF_DIR)/*.result | grep -vc '^pass'); \
 	echo "signoff: $$passed passed, $$failed failed in $$(( ($$(date +%s) - start) / 60 )) min"; test $$failed -eq 0
 
 # ---------------------------------------------------------------------------

@@ -82,7 +82,7 @@ def stages(level):
         # at placement, takes them from the placed one (ABSTRACT_SOURCE).
         source = os.environ.get("ABSTRACT_SOURCE", "final")
         abstract = openroad_stage(level, "abstract.tcl")
-        abstract["files"].append(os.path.join(SCRIPTS, "abstract_lib.tcl"))
+        abstract["files"] += [os.path.join(SCRIPTS, "abstract_lib.tcl"), os.path.join(SCRIPTS, "scale_spef.py")]
         abstract["source"] = source
         plan.append(("abstract", source, abstract))
     return plan

@@ -26,8 +26,14 @@ set_routing_layers -signal $signal_layers
 # has no tree, so its registers are clocked ideally, as the top's are, and the
 # unbuffered clock net gets no wire.
 if { $source eq "final" } {
+  # The extraction is nominal, and sign-off scales its capacitance by corner
+  # (times 1.12 slow, 0.88 fast), so the view is written from the same figures.
+  array set spef_factor { slow 1.12 typ 1.0 fast 0.88 }
   set_propagated_clock [all_clocks]
-  read_spef $level_dir/final.spef
+  set scaled $level_dir/abstract/final_$corner.spef
+  exec python3 $::env(FLOW_DIR)/scripts/scale_spef.py $level_dir/final.spef $scaled $spef_factor($corner)
+  read_spef $scaled
+  file delete $scaled
 } elseif { $source eq "global_route" } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
