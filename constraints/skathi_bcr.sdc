@@ -105,6 +105,19 @@ set_input_delay {*}$ring -max $scan_in_budget [get_ports {scan_in[19]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[19]}]
 set_output_delay {*}$ring -max $scan_out_budget [get_ports {scan_out[19]}]
 
+# input hold in the flow
+# The flow times the top from the mean clock arrival at its own registers,
+# because the partitions' registers are hidden in their timing views. At the
+# fast corner that point lies about 0.18 ns after the mean of the whole
+# block's registers, from which sign-off and flat timing count the budgets,
+# and flat timing found scan_in[16] 0.040 ns short of hold (run T5). The flow
+# therefore repairs the inputs into the top's registers from 0.2 ns earlier.
+if {$mode eq "flow"} {
+    set_input_delay {*}$core -min -0.2 $seq
+    set_input_delay {*}$core -min -0.2 [get_ports log_ready]
+    set_input_delay {*}$core -min -0.2 [bus_bits scan_in 0 18]
+}
+
 # scan control from the tester
 # Sign-off holds both by case analysis. The flow's reading leaves them free,
 # so they are timed and repaired like any input. The partitions take them at
