@@ -84,9 +84,9 @@ First review
      - low
      - The SRAM clock is advanced by about 1.0 ns, ``A_BM`` is tied high and hold
        buffers are budgeted on the other inputs.
-     - SRAM clock advance measured at 1.04 ns after the tree and 1.12 ns at global
-       route, slow corner (runs C1, G4); sign-off hold of ``bcr_quad`` at the slow
-       and fast corners not yet run (no routed database).
+     - SRAM clock advance measured at 1.08 ns on the routed partition, slow corner
+       (run R6); sign-off hold of ``bcr_quad`` +0.262 ns at the slow corner and
+       +0.087 ns at the fast one (run R6).
    * - R9
      - The recovered phase was four words ahead of the edge mask beside it, because
        the NCO extrapolates over the loop delay.
@@ -139,7 +139,8 @@ Second review
      - medium
      - The other domain's reset sets a flag asynchronously, the flag is synchronized
        and acts as a synchronous clear.
-     - Bench run ``test=resets``; crossings check at sign-off (not yet run).
+     - Bench run ``test=resets``; the crossings check of sign-off passes at both
+       levels (run R6).
    * - S5
      - Per-burst skew and lane figures were overwritten two cycles later, long before
        the register ring could read them.

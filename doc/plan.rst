@@ -318,7 +318,7 @@ sg13g2_buf_16 from the clock port along the channels, and all four branches are 
 2,570 um long (run T3), so that they arrive together with estimated and routed wires. The top's
 own tree is then delayed to meet the partitions' registers, whose mean insertion delay
 behind the clock pin the partition's abstract stage writes beside its timing views
-(1.39 ns at the slow corner and 0.63 ns at the fast one, run R5). The timing view's
+(1.44 ns at the slow corner and 0.61 ns at the fast one, run R6). The timing view's
 ``max_clock_tree_path`` is the latest register's, about 0.1 ns past the mean, and
 balancing on it left the partitions early, which flat timing showed as -0.101 ns of
 hold on ``seq_first`` at the fast corner (runs R4 and T3). Because the
@@ -328,6 +328,15 @@ enable and test mode reach the south partitions on buffer chains down the middle
 channel. A repeater of a branch or a chain that would fall where the top leaves
 TopMetal1 out over the lane-phase pins is moved along the channel to the nearest VDD
 strap.
+
+Budgets count from the register whose clock arrives nearest the mean. Flat, that
+register lies in a partition, but the top's flow and sign-off see only the top's own
+registers behind the partitions' timing views. At the fast corner the top's registers
+came out 0.17 ns after the block's mean, and flat timing found ``scan_in[16]`` 0.040 ns
+short of hold into the top's first scan register (runs R6 and T5). The flow's reading of
+the constraints therefore times the sequencer, ``log_ready`` and scan inputs for hold
+from 0.2 ns earlier, so the flow repairs them for the flat reading too. Sign-off's modes
+keep the specification's budgets.
 
 The block's ``scan_in[0:15]`` enter on the north edge straight above the north
 partitions' ``up_scan_in`` pins. A south partition's chain passes its north
