@@ -37,4 +37,6 @@ R4     bcr_quad    full sign-off     -1.175       -4.085      met       0       
 B3     bcr_quad    RTL mutants       n/a          n/a         n/a       n/a       n/a    n/a             b3_partition_mutants.rst
 R5     bcr_quad    full sign-off     -0.306       -0.485      +0.100    0         0      737,837         r5_partition_clean_route.rst
 T4     skathi_bcr  full sign-off     -0.104       -0.200      met       0         0      n/a             t4_top_routed.rst
+R6     bcr_quad    full sign-off     +0.077       0.000       +0.087    0         0      740,920         r6_t5_make_signoff.rst
+T5     skathi_bcr  full sign-off     +0.218       0.000       +0.022    0         0      311,685         r6_t5_make_signoff.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
