@@ -39,4 +39,5 @@ R5     bcr_quad    full sign-off     -0.306       -0.485      +0.100    0       
 T4     skathi_bcr  full sign-off     -0.104       -0.200      met       0         0      n/a             t4_top_routed.rst
 R6     bcr_quad    full sign-off     +0.077       0.000       +0.087    0         0      740,920         r6_t5_make_signoff.rst
 T5     skathi_bcr  full sign-off     +0.218       0.000       +0.022    0         0      311,685         r6_t5_make_signoff.rst
+T6     skathi_bcr  full sign-off     +0.243       0.000       +0.079    0         0      311,293         t6_top_input_hold.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

@@ -70,6 +70,9 @@ of cell area (737,837 to 740,920 um2). The top's lane-phase miss of run T4 (-0.1
 is gone too: its worst path is now ``u_quad_nw/up_lane_phase[7]`` to
 ``u_skew/skew[20]`` at +0.218 ns.
 
+.. image:: ../doc/images/bcr_quad_routed.png
+   :alt: bcr_quad after detailed routing and the ECO, run R6
+
 Own scripts: ``check-floorplan`` 20 checks on ``bcr_quad`` (53.6% utilization, 2.00:1)
 and 19 on ``skathi_bcr`` (1.60:1, channels 20.16 um), no miss; ``check-clock-tree``
 no miss at either level (register skew 0.253 ns slow and 0.161 ns fast in the partition,
