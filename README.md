@@ -11,15 +11,18 @@ four 512x64 SRAMs each) and the top level `skathi_bcr`.
 
 ![skathi_bcr routed](doc/images/skathi_bcr_routed.png)
 
-The picture shows `skathi_bcr` after detailed routing (run T4 in runs/): the four
+The picture shows `skathi_bcr` after detailed routing (run T6 in runs/): the four
 partitions in the south, with the clock branches and the feeds to the south partitions
 in the channels, and the top-level units in the north strip.
 
-**Status: not signed off.** Both levels route with no violation and have a GDS. The
-partition `bcr_quad` passes every sign-off group but slack, among them DRC by the kit's
-deck and LVS (run R5). Its setup misses by 0.306 ns at the slow corner, and the top's
-by 0.104 ns (run T4). The top's whole run had not finished its DRC when this was
-written. Every open check is listed in signoff/pending.
+**Status: both levels pass sign-off; one `make signoff` run has yet to pass end to
+end.** `signoff` gives SIGNOFF PASS on `bcr_quad` and on `skathi_bcr`, and the
+project's own scripts pass, flat timing across the hierarchy included (runs R6 and T6).
+Those runs were made stage by stage. The first `make signoff` from a clean checkout (run
+R6 and T5) built both levels in 160 minutes and passed every group of both levels on
+its figures, but failed on pending rows that it made stale and on a flat hold miss of
+0.040 ns, which run T6 fixed. A second `make signoff` from a clean checkout (commit
+e031daa) was still running when this was written.
 
 ## Targets and results
 
@@ -34,23 +37,23 @@ command's, with extracted wires.
 | Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 |
 | Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 |
 | Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 |
-| Core clock, slow corner | 8.695 ns | `bcr_quad` sign-off setup -0.306 ns on 2 endpoints, output budget -0.061 ns; `skathi_bcr` -0.104 ns on 3 lane-phase paths into `u_skew`; flat -0.306 ns | R5, T4 |
-| Hold, fast corner | met | `bcr_quad` +0.100 ns, `skathi_bcr` met in every mode and corner; flat +0.096 ns | R5, T4 |
-| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1; 47.1% at the floorplan, 53.2% at global route, 53.4% routed | R5 |
-| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1 | T4 |
-| Channels | at most 25 um | 20.16 um | T4 |
-| SRAM clock advance | about 1.0 ns | 1.09 ns after the tree (slow corner) | R5 |
-| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.264 ns slow (sign-off); `skathi_bcr` 0.277 ns slow, 0.215 ns fast | R5, T4 |
+| Core clock, slow corner | 8.695 ns | `bcr_quad` setup +0.077 ns, output budgets +0.153 ns; `skathi_bcr` +0.243 ns; flat +0.077 ns | R6, T6 |
+| Hold, fast corner | met | `bcr_quad` +0.087 ns; `skathi_bcr` +0.079 ns; flat +0.079 ns | R6, T6 |
+| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1, 53.6% routed | R6 |
+| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1 | T6 |
+| Channels | at most 25 um | 20.16 um | T6 |
+| SRAM clock advance | about 1.0 ns | 1.080 to 1.084 ns (slow corner) | R6 |
+| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.253 ns slow, 0.161 ns fast; `skathi_bcr` 0.268 ns slow, 0.212 ns fast | R6, T6 |
 | Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 |
 | Top size | 13,000 cells planned | 11,974 cells synthesized | T1 |
-| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R5, T4 |
-| Reset, four-state | no control output unknown | pass (`make reset-sim`) | CI |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | CI |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` draw passes (CI); `bcr_quad` draw 28 of 30 (93.3%) and 16 of 20 (80%) | CI, R5 |
+| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R6, T6 |
+| Reset, four-state | no control output unknown | pass (`make reset-sim`) | R6 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | R6 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` 96.7% and 90%; `bcr_quad` 93.3% and 80% | T5, R6 |
 | Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.12% VDD, 0.08% VSS; `skathi_bcr` 0.62% VDD, 0.06% VSS | R5, T4 |
-| Detailed routing | clean | 0 violations and 0 antenna nets at both levels | R5, T4 |
-| DRC and LVS | clean | `bcr_quad` 0 DRC markers from 862 rules of the kit's deck, LVS clean; `skathi_bcr` DRC not finished, LVS waits on a signed-off partition | R5, T4 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.07% VDD, 0.13% VSS; `skathi_bcr` 0.69% VDD, 0.07% VSS | R6, T6 |
+| Detailed routing | clean | 0 violations and 0 antenna nets at both levels | R6, T6 |
+| DRC and LVS | clean | 0 markers from 862 rules of the kit's deck and LVS clean at both levels | R6, T6 |
 
 ## RTL freeze
 
@@ -61,8 +64,8 @@ a sign-off configuration of its own.
 
 | Level | Outline | Area | Run |
 |---|---|---|---|
-| `bcr_quad` | 2003.52 x 1001.70 um, 2.00:1 | die 2.007 mm2, core 1.982 mm2, four SRAMs 0.600 mm2, standard cells 0.738 mm2 (53.4% of the core less the SRAMs) | R5 |
-| `skathi_bcr` | 4077.12 x 2551.50 um, 1.60:1 | die 10.403 mm2, four partitions 8.028 mm2, channels 20.16 um | T4 |
+| `bcr_quad` | 2003.52 x 1001.70 um, 2.00:1 | die 2.007 mm2, core 1.982 mm2, four SRAMs 0.600 mm2, standard cells 0.741 mm2 (53.6% of the core less the SRAMs) | R6 |
+| `skathi_bcr` | 4077.12 x 2551.50 um, 1.60:1 | die 10.403 mm2, four partitions 8.028 mm2, channels 20.16 um | T6 |
 
 ## Tools
 
@@ -83,7 +86,7 @@ The project needs these tools, all installed on the build machine:
 | Command | Does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage of the top, coverage of the partition, the prefetch proof, the reset simulation, `bcr_quad` through placement with the flow checks, the floorplan check, the self-tests of the own checks, and `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary. It has not yet run end to end |
+| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary. From a clean checkout it took 160 minutes at commit bc858d6 (run R6 and T5) |
 | `make quad-STAGE`, `make top-STAGE` | One flow stage of a level and the stages before it that changed (`make help` lists them) |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC of both levels |
 | `make bench` | Builds and runs every testbench run with Verilator |
