@@ -40,4 +40,6 @@ T4     skathi_bcr  full sign-off     -0.104       -0.200      met       0       
 R6     bcr_quad    full sign-off     +0.077       0.000       +0.087    0         0      740,920         r6_t5_make_signoff.rst
 T5     skathi_bcr  full sign-off     +0.218       0.000       +0.022    0         0      311,685         r6_t5_make_signoff.rst
 T6     skathi_bcr  full sign-off     +0.243       0.000       +0.079    0         0      311,293         t6_top_input_hold.rst
+R7     bcr_quad    make signoff      +0.077       0.000       +0.087    0         0      740,920         r7_t7_make_signoff.rst
+T7     skathi_bcr  make signoff      +0.243       0.000       +0.079    0         0      311,293         r7_t7_make_signoff.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

@@ -15,14 +15,10 @@ The picture shows `skathi_bcr` after detailed routing (run T6 in runs/): the fou
 partitions in the south, with the clock branches and the feeds to the south partitions
 in the channels, and the top-level units in the north strip.
 
-**Status: both levels pass sign-off; one `make signoff` run has yet to pass end to
-end.** `signoff` gives SIGNOFF PASS on `bcr_quad` and on `skathi_bcr`, and the
-project's own scripts pass, flat timing across the hierarchy included (runs R6 and T6).
-Those runs were made stage by stage. The first `make signoff` from a clean checkout (run
-R6 and T5) built both levels in 160 minutes and passed every group of both levels on
-its figures, but failed on pending rows that it made stale and on a flat hold miss of
-0.040 ns, which run T6 fixed. A second `make signoff` from a clean checkout (commit
-e031daa) was still running when this was written.
+**Status: signed off.** `make signoff` from a clean checkout (commit e031daa, run R7
+and T7) rebuilt both levels to GDS in 171 minutes, `signoff` gave SIGNOFF PASS on
+`bcr_quad` and on `skathi_bcr`, and the project's own scripts passed, flat timing across
+the hierarchy included. signoff/pending is empty.
 
 ## Targets and results
 
@@ -86,7 +82,7 @@ The project needs these tools, all installed on the build machine:
 | Command | Does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage of the top, coverage of the partition, the prefetch proof, the reset simulation, `bcr_quad` through placement with the flow checks, the floorplan check, the self-tests of the own checks, and `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary. From a clean checkout it took 160 minutes at commit bc858d6 (run R6 and T5) |
+| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary. From a clean checkout it took 171 minutes at commit e031daa and passed every step (run R7 and T7) |
 | `make quad-STAGE`, `make top-STAGE` | One flow stage of a level and the stages before it that changed (`make help` lists them) |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC of both levels |
 | `make bench` | Builds and runs every testbench run with Verilator |
