@@ -21,13 +21,6 @@ sdc = ["constraints/bcr_quad.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# The SRAM Liberty gives every output a capacitance limit of 6.4e-14 pF, which
-# is 64 fF written in farads. No net meets it, so the read data pins are held
-# to the SDC's limits and their tables' range instead.
-[[timing.macro_pin]]
-name = ["u_log/log_*/u_macro/A_DOUT*"]
-reason = "the kit's SRAM Liberty states the output capacitance limit in farads under a pF unit"
-
 # ports: every budget counts from the mean clock arrival at the registers
 [[timing.port]]
 name = "*"
