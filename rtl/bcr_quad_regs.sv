@@ -113,8 +113,8 @@ module bcr_quad_regs
 
   always_ff @(posedge loop_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      kp_shift <= 4'd5;
-      ki_shift <= 4'd11;
+      kp_shift <= 4'd6;
+      ki_shift <= 4'd12;
       lock_tol <= 10'd64;
       first_edge_falls <= 1'b0;
     end else begin

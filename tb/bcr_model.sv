@@ -399,8 +399,8 @@ module bcr_model
     readout_count = 1;
     for (int p = 0; p < PARTITIONS; p++) begin
       preamble[p] = 'h00FF0000;
-      kp_shift[p] = 5;
-      ki_shift[p] = 11;
+      kp_shift[p] = 6;
+      ki_shift[p] = 12;
       lock_tolerance[p] = 64;
       first_edge_falls[p] = 1'b0;
       snap_slot[p] = 0;
