@@ -21,6 +21,7 @@ KIT_DIR = os.path.join(BUILD, "kit", "ihp-sg13g2")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 SCRIPTS = os.path.join(FLOW, "scripts")
 COMMON = [os.path.join(SCRIPTS, "common.tcl"), os.path.join(SCRIPTS, "checks.tcl")]
+READINGS = ["readings.tcl", "mode_reading.tcl"]
 
 
 def words(name, default):
@@ -72,9 +73,9 @@ def stages(level):
             ("cts", "detail_place", openroad_stage(level, "cts.tcl", own_scripts(level, "clock_branches.tcl", "channels.tcl"))),
             ("global_route", "cts", openroad_stage(level, "global_route.tcl", own_scripts(level, "route_preparation.tcl", "channels.tcl"))),
             ("detail_route", "global_route", openroad_stage(level, "detail_route.tcl")),
-            ("eco", "detail_route", openroad_stage(level, "eco.tcl", shared_scripts=["scale_spef.py"])),
-            ("final", "eco", openroad_stage(level, "final.tcl")),
-            ("final_report", "final", openroad_stage(level, "final_report.tcl"))]
+            ("eco", "detail_route", openroad_stage(level, "eco.tcl", shared_scripts=READINGS + ["scale_spef.py"])),
+            ("final", "eco", openroad_stage(level, "final.tcl", shared_scripts=READINGS)),
+            ("final_report", "final", openroad_stage(level, "final_report.tcl", shared_scripts=READINGS + ["scale_spef.py"]))]
     gds = {"kind": "gds", "files": [os.path.join(SCRIPTS, "gds.sh")]}
     plan.append(("gds", "final", gds))
     if level == "bcr_quad":

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/readings.tcl
 load_stage $::env(PREVIOUS_STAGE) { slow fast } 1
 set_dont_use [get_lib_cells { */sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 }]
 global_connect
@@ -7,17 +8,7 @@ set fillers { sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1 }
 set block [ord::get_db_block]
 file delete -force $level_dir/eco_drc.rpt
 
-# Nets named like an instance
-# The SPEF reader takes such a net's nodes for that instance's pins and
-# leaves the net without parasitics, so these get the suffix final gives them.
-set renamed 0
-foreach net [$block getNets] {
-  if { [$block findInst [$net getName]] ne "NULL" } {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
+rename_nets_apart_from_instances
 
 # The extraction rules are nominal only, and sign-off times the slow corner
 # with their capacitance times 1.12 and the fast one times 0.88. The ECO reads
@@ -40,7 +31,6 @@ proc annotate_parasitics { } {
   foreach { corner factor } { slow 1.12 fast 0.88 } {
     exec python3 $::env(FLOW_DIR)/scripts/scale_spef.py $level_dir/eco.spef $level_dir/eco_$corner.spef $factor
     read_spef -corner $corner $level_dir/eco_$corner.spef
-    file delete $level_dir/eco_$corner.spef
   }
   file delete $level_dir/eco.spef
   report_parasitic_annotation
@@ -70,12 +60,18 @@ foreach net [$block getNets] {
   }
 }
 
+# Setup is judged on sign-off's modes and corners. Hold is judged on the
+# flow's own constraints, which are stricter: the scan paths at the
+# functional period and the top's inputs 0.2 ns earlier.
 define_process_corner -ext_model_index 0 X
 annotate_parasitics
-set setup_slack [worst_slack -max]
+set readings [mode_readings $::env(PREVIOUS_STAGE) $level_dir/eco_slow.spef $level_dir/eco_fast.spef]
+set setup_slack [worst_of $readings 0]
 set hold_slack [worst_slack -min]
+puts [format "eco: setup %.3f ns in sign-off's modes, hold %.3f ns with the flow's constraints" $setup_slack $hold_slack]
 set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
+file delete $level_dir/eco_slow.spef $level_dir/eco_fast.spef
 set electrical [load_margin]
 puts [format "eco: worst driver load %.3f of its capacitance or slew limit left" $electrical]
 
@@ -181,6 +177,7 @@ global_connect
 # routed database first: extraction drops the router's patches
 save_stage eco
 annotate_parasitics
+file delete $level_dir/eco_slow.spef $level_dir/eco_fast.spef
 
 # An ECO that leaves more router violations is not kept, nor one that leaves
 # as many and loses slack or adds overloaded drivers. Fewer router violations

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/readings.tcl
 load_stage $::env(PREVIOUS_STAGE) { slow fast } 1
 global_connect
 
@@ -17,14 +18,7 @@ foreach net [$block getNets] {
 puts "nets renamed apart from their ports: $renamed"
 
 # Nets named like an instance, which Verilog does not allow in one scope
-set renamed 0
-foreach net [$block getNets] {
-  if { [$block findInst [$net getName]] ne "NULL" } {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
+rename_nets_apart_from_instances
 
 # routed database first: extraction drops the router's patches
 save_stage final

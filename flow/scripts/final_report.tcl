@@ -1,14 +1,21 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
+source $::env(FLOW_DIR)/scripts/readings.tcl
 load_stage final { slow fast } 1
 set block [ord::get_db_block]
 
-foreach corner { slow fast } {
-  read_spef -corner $corner $level_dir/final.spef
+# extraction scaled per corner, as sign-off reads it
+foreach { corner factor } { slow 1.12 fast 0.88 } {
+  exec python3 $flow_dir/scripts/scale_spef.py $level_dir/final.spef $level_dir/final_$corner.spef $factor
+  read_spef -corner $corner $level_dir/final_$corner.spef
 }
 report_parasitic_annotation
 
-# The flow's reading leaves the scan controls free, as sign-off's shift mode
-# does not: the figures here are the flow's, sign-off's are the record.
+# sign-off's modes, one session each
+set readings [mode_readings final $level_dir/final_slow.spef $level_dir/final_fast.spef]
+file delete $level_dir/final_slow.spef $level_dir/final_fast.spef
+
+# The paths below are the flow's own constraints, with the scan controls free
+# and both corners loaded, and the figures above are sign-off's modes.
 set setup_wns [sta::worst_slack_cmd max]
 set setup_tns [sta::total_negative_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
@@ -23,12 +30,17 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 sta::redirect_file_end
 
 set summary [open $level_dir/final.txt w]
-foreach line [list \
-  [format "%s routed: %d standard cells, %.0f um2" $level \
-    [expr { [llength [$block getInsts]] - [count_masters sg13g2_fill*] - [count_masters RM_*] - [count_masters bcr_quad] }] [cell_area]] \
-  [format "setup: worst %.3f ns, total %.3f ns (slow and fast corners, extracted)" \
-    [expr { $setup_wns * 1e9 }] [expr { $setup_tns * 1e9 }]] \
-  [format "hold: worst %.3f ns" [expr { $hold_wns * 1e9 }]]] {
+set lines [list [format "%s routed: %d standard cells, %.0f um2" $level \
+  [expr { [llength [$block getInsts]] - [count_masters sg13g2_fill*] - [count_masters RM_*] - [count_masters bcr_quad] }] [cell_area]]]
+dict for { key figures } $readings {
+  lassign [split $key ,] mode corner
+  lassign $figures setup tns hold
+  lappend lines [format "%s %s: setup worst %.3f ns, total %.3f ns, hold worst %.3f ns (extracted, scaled)" \
+    $mode $corner $setup $tns $hold]
+}
+lappend lines [format "flow constraints: setup worst %.3f ns, total %.3f ns, hold worst %.3f ns" \
+  [expr { $setup_wns * 1e9 }] [expr { $setup_tns * 1e9 }] [expr { $hold_wns * 1e9 }]]
+foreach line $lines {
   puts $line
   puts $summary $line
 }
