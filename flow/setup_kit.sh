@@ -23,8 +23,9 @@ if [ -n "$left" ] || [ -n "$(find "$kit_dir" -name "*${withdrawn}*")" ]; then
   exit 1
 fi
 
-# The SRAM views give their outputs a capacitance limit of 6.4e-14 in pF, which
-# stops repair_design (RSZ-0169). The value is 64 fF written in farads.
+# The platform's copies of the SRAM Liberty give the outputs a capacitance limit
+# of 6.4e-14 in pF, which stops repair_design (RSZ-0169). The PDK's own views
+# say 0.064 pF, and we restore that.
 sed -i 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' "$kit_dir"/lib/RM_IHPSG13_*.lib
 
 # the stages compare this against their stamps
