@@ -5,11 +5,17 @@ set mode $::env(READING_MODE)
 set corner $::env(READING_CORNER)
 set out $::env(READING_OUT)
 
-# The SDC takes the mode from this variable, as it does under sign-off.
-set ::SIGNOFF_MODE $mode
-load_stage $::env(READING_STAGE) $corner 1
+# The parasitics go in ahead of the SDC, because the budgets count from the
+# register nearest the mean clock arrival, which the SDC finds when it is read.
+# The SDC takes the mode from SIGNOFF_MODE, as it does under sign-off.
+read_db $level_dir/$::env(READING_STAGE).odb
+read_views $corner
 rename_nets_apart_from_instances
 read_spef $::env(READING_SPEF)
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_constraints $::env(SDC_PATH)
+set_propagated_clock [all_clocks]
 
 # every driver of a routed net must carry extracted parasitics
 # A partition pin that abuts a block port drives a net without wires, which
