@@ -94,34 +94,50 @@ check-floorplan-selftest:
 # ---------------------------------------------------------------------------
 # Clock tree targets
 # ---------------------------------------------------------------------------
-# LEVEL picks the level; CLOCK_TREE_ODB defaults to its database after clock
-# tree synthesis.
+# LEVEL picks the level; CLOCK_TREE_ODB and CLOCK_TREE_SPEF default to its
+# routed database and the extraction written with it.
 CLOCK_TREE_CASES = build/check_clock_tree
 
 .PHONY: check-clock-tree check-clock-tree-selftest
 check-clock-tree: LEVEL ?= bcr_quad
-check-clock-tree: CLOCK_TREE_ODB ?= build/$(LEVEL)/cts.odb
+check-clock-tree: CLOCK_TREE_ODB ?= build/$(LEVEL)/final.odb
+check-clock-tree: CLOCK_TREE_SPEF ?= build/$(LEVEL)/final.spef
 check-clock-tree:
-	LEVEL=$(LEVEL) ODB=$(CLOCK_TREE_ODB) openroad -exit -no_init scripts/check_clock_tree.tcl
+	LEVEL=$(LEVEL) ODB=$(CLOCK_TREE_ODB) SPEF=$(CLOCK_TREE_SPEF) WORK=build/check_clock_tree/$(LEVEL) \
+	  openroad -exit -no_init scripts/check_clock_tree.tcl
 
 # the good tree must pass, the bad one must miss its skew and SRAM advance,
-# and a missing database must fail
+# and a missing database, a SPEF that lacks clock wires and a missing SPEF
+# must fail
 check-clock-tree-selftest:
 	mkdir -p $(CLOCK_TREE_CASES)
 	CASE=good OUT=$(CLOCK_TREE_CASES) openroad -exit -no_init tests/cases/clock_tree/build_case.tcl > $(CLOCK_TREE_CASES)/build_good.log
 	CASE=bad OUT=$(CLOCK_TREE_CASES) openroad -exit -no_init tests/cases/clock_tree/build_case.tcl > $(CLOCK_TREE_CASES)/build_bad.log
-	LEVEL=bcr_quad ODB=$(CLOCK_TREE_CASES)/bcr_quad_good.odb SDC=tests/cases/clock_tree/bcr_quad.sdc \
+	LEVEL=bcr_quad SDC=tests/cases/clock_tree/bcr_quad.sdc WORK=$(CLOCK_TREE_CASES) \
+	  ODB=$(CLOCK_TREE_CASES)/bcr_quad_good.odb SPEF=$(CLOCK_TREE_CASES)/bcr_quad_good.spef \
 	  openroad -exit -no_init scripts/check_clock_tree.tcl
-	! LEVEL=bcr_quad ODB=$(CLOCK_TREE_CASES)/bcr_quad_bad.odb SDC=tests/cases/clock_tree/bcr_quad.sdc \
+	! LEVEL=bcr_quad SDC=tests/cases/clock_tree/bcr_quad.sdc WORK=$(CLOCK_TREE_CASES) \
+	  ODB=$(CLOCK_TREE_CASES)/bcr_quad_bad.odb SPEF=$(CLOCK_TREE_CASES)/bcr_quad_bad.spef \
 	  openroad -exit -no_init scripts/check_clock_tree.tcl > $(CLOCK_TREE_CASES)/bad.txt
 	cat $(CLOCK_TREE_CASES)/bad.txt
 	grep -q "MISS skew: core_clk slow" $(CLOCK_TREE_CASES)/bad.txt
 	grep -q "MISS skew: core_clk fast" $(CLOCK_TREE_CASES)/bad.txt
 	grep -q "MISS advance: log_lo_even/A_CLK slow" $(CLOCK_TREE_CASES)/bad.txt
-	! LEVEL=bcr_quad ODB=$(CLOCK_TREE_CASES)/absent.odb SDC=tests/cases/clock_tree/bcr_quad.sdc \
+	! LEVEL=bcr_quad SDC=tests/cases/clock_tree/bcr_quad.sdc WORK=$(CLOCK_TREE_CASES) \
+	  ODB=$(CLOCK_TREE_CASES)/absent.odb SPEF=$(CLOCK_TREE_CASES)/bcr_quad_good.spef \
 	  openroad -exit -no_init scripts/check_clock_tree.tcl > $(CLOCK_TREE_CASES)/absent.txt
 	grep -q "MISS inputs: $(CLOCK_TREE_CASES)/absent.odb is missing" $(CLOCK_TREE_CASES)/absent.txt
-	@echo "check-clock-tree-selftest: 3 passed, 0 failed"
+	! LEVEL=bcr_quad SDC=tests/cases/clock_tree/bcr_quad.sdc WORK=$(CLOCK_TREE_CASES) \
+	  ODB=$(CLOCK_TREE_CASES)/bcr_quad_good.odb SPEF=$(CLOCK_TREE_CASES)/bcr_quad_partial.spef \
+	  openroad -exit -no_init scripts/check_clock_tree.tcl > $(CLOCK_TREE_CASES)/partial.txt
+	cat $(CLOCK_TREE_CASES)/partial.txt
+	grep -q "MISS parasitics: slow: 2 of 8 clock nets .*, first clock_leaf_2/X" $(CLOCK_TREE_CASES)/partial.txt
+	grep -q "MISS parasitics: fast: 2 of 8 clock nets .*, first clock_leaf_2/X" $(CLOCK_TREE_CASES)/partial.txt
+	! LEVEL=bcr_quad SDC=tests/cases/clock_tree/bcr_quad.sdc WORK=$(CLOCK_TREE_CASES) \
+	  ODB=$(CLOCK_TREE_CASES)/bcr_quad_good.odb SPEF=$(CLOCK_TREE_CASES)/absent.spef \
+	  openroad -exit -no_init scripts/check_clock_tree.tcl > $(CLOCK_TREE_CASES)/absent_spef.txt
+	grep -q "MISS inputs: $(CLOCK_TREE_CASES)/absent.spef is missing" $(CLOCK_TREE_CASES)/absent_spef.txt
+	@echo "check-clock-tree-selftest: 5 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -131,7 +147,8 @@ check-clock-tree-selftest:
 FLAT_DIR = build/flat_timing
 FLAT_SELFTEST = build/flat_timing_selftest
 FLAT_CASE = TOP_NETLIST=$(FLAT_SELFTEST)/skathi_bcr.v QUAD_NETLIST=$(FLAT_SELFTEST)/bcr_quad.v \
-  TOP_PARASITICS=$(FLAT_SELFTEST)/top QUAD_PARASITICS=$(FLAT_SELFTEST)/quad SDC=tests/cases/flat_timing/case.sdc
+  TOP_PARASITICS=$(FLAT_SELFTEST)/top QUAD_PARASITICS=$(FLAT_SELFTEST)/quad SDC=tests/cases/flat_timing/case.sdc \
+  QUAD_SDC=tests/cases/flat_timing/quad.sdc QUAD_ABSTRACT=$(FLAT_SELFTEST)/abstract
 FLAT_STA = sta -no_init -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-selftest
@@ -160,7 +177,18 @@ flat-timing-selftest:
 	  WORK=$(FLAT_SELFTEST)/wire $(FLAT_STA) > $(FLAT_SELFTEST)/wire.txt
 	cat $(FLAT_SELFTEST)/wire.txt
 	grep -q "MISS parasitics: func slow: 2 partition ports are joined to another port by wire alone" $(FLAT_SELFTEST)/wire.txt
-	@echo "flat-timing-selftest: 6 passed, 0 failed"
+	! $(FLAT_CASE) QUAD_NETLIST=$(FLAT_SELFTEST)/bcr_quad_single.v QUAD_PARASITICS=$(FLAT_SELFTEST)/quad_single \
+	  WORK=$(FLAT_SELFTEST)/single $(FLAT_STA) > $(FLAT_SELFTEST)/single.txt
+	cat $(FLAT_SELFTEST)/single.txt
+	grep -q "MISS paths: func slow: no setup inside a partition path" $(FLAT_SELFTEST)/single.txt
+	! $(FLAT_CASE) SDC=tests/cases/flat_timing/cut.sdc WORK=$(FLAT_SELFTEST)/cut $(FLAT_STA) > $(FLAT_SELFTEST)/cut.txt
+	cat $(FLAT_SELFTEST)/cut.txt
+	grep -q "MISS endpoints: func slow: 22 timed flat, .* = 23, but 1 timed alone is not timed flat, first u_quad_ne/state/D" \
+	  $(FLAT_SELFTEST)/cut.txt
+	! $(FLAT_CASE) SDC=tests/cases/flat_timing/open.sdc WORK=$(FLAT_SELFTEST)/open $(FLAT_STA) > $(FLAT_SELFTEST)/open.txt
+	cat $(FLAT_SELFTEST)/open.txt
+	grep -q "MISS unconstrained: func slow: 1 endpoint is unconstrained, first data_out" $(FLAT_SELFTEST)/open.txt
+	@echo "flat-timing-selftest: 9 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # Wire allowances of the partition budgets

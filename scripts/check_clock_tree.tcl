@@ -1,18 +1,20 @@
-# Holds a level's clock tree to the skew and SRAM advance targets
+# Holds a level's routed clock tree to the skew and SRAM advance targets
 #
-#   LEVEL=bcr_quad ODB=build/bcr_quad/cts.odb openroad -exit -no_init scripts/check_clock_tree.tcl
+#   LEVEL=bcr_quad ODB=build/bcr_quad/final.odb SPEF=build/bcr_quad/final.spef \
+#     openroad -exit -no_init scripts/check_clock_tree.tcl
 #
-# SDC defaults to constraints/$LEVEL.sdc, read in the mode MODE (func). With
-# SPEF_DIR set, each corner reads SPEF_DIR/<corner>.spef, and otherwise the
-# wires are estimated from the placement. Every miss prints one MISS line, and
-# any miss ends the run with exit status 1.
+# SPEF is the nominal extraction written with the database, and each corner
+# reads it with its capacitance scaled as sign-off scales it. Every miss prints
+# one MISS line, and any miss ends the run with exit status 1.
 
 set level $::env(LEVEL)
 set odb_path $::env(ODB)
+set spef_path [expr { [info exists ::env(SPEF)] ? $::env(SPEF) : "build/$level/final.spef" }]
 set sdc_path [expr { [info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.sdc" }]
 set mode [expr { [info exists ::env(MODE)] ? $::env(MODE) : "func" }]
 set kit_dir [expr { [info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit/ihp-sg13g2" }]
 set abstract_dir [expr { [info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "build/bcr_quad/abstract" }]
+set work_dir [expr { [info exists ::env(WORK)] ? $::env(WORK) : "build/check_clock_tree/$level" }]
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # The skew limit is the project's own. Before the tree is built, the SDC's
@@ -24,9 +26,13 @@ set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set skew_limit 0.300
 set advance_band { slow {0.8 1.2} fast {} }
 
-# corners as the kit's Liberty files and the sign-off parasitics name them
+# corners as the kit's Liberty files name them
 array set corner_name { slow slow_1p08V_125C fast fast_1p32V_m40C }
 array set sram_corner { slow slow_1p08V_125C fast fast_1p32V_m55C }
+
+# The extraction is nominal, and sign-off scales its capacitance by corner
+# (times 1.12 slow, 0.88 fast), so the figures here rest on the same wires.
+array set spef_factor { slow 1.12 fast 0.88 }
 
 proc views { corner } {
   global kit_dir sram corner_name sram_corner level abstract_dir
@@ -44,11 +50,7 @@ proc views { corner } {
 if { ![info exists ::env(CORNER)] } {
   set misses 0
   set checks 0
-  set inputs [list $odb_path $sdc_path {*}[views slow] {*}[views fast]]
-  if { [info exists ::env(SPEF_DIR)] } {
-    lappend inputs $::env(SPEF_DIR)/$corner_name(slow).spef $::env(SPEF_DIR)/$corner_name(fast).spef
-  }
-  foreach path $inputs {
+  foreach path [list $odb_path $spef_path $sdc_path {*}[views slow] {*}[views fast]] {
     if { ![file readable $path] } {
       puts "MISS inputs: $path is missing"
       incr misses
@@ -58,11 +60,40 @@ if { ![info exists ::env(CORNER)] } {
     puts "clock tree $level: $misses misses"
     exit 1
   }
+
+  # The flow writes the extraction after the routed database, so an older
+  # SPEF belongs to an earlier route.
+  incr checks 2
+  if { [file mtime $spef_path] < [file mtime $odb_path] } {
+    puts "MISS parasitics: $spef_path is older than $odb_path, so it is not that database's extraction"
+    incr misses
+  }
+  set file [open $spef_path]
+  set head [read $file 4096]
+  close $file
+  if { ![regexp -line {^\*DESIGN\s+"([^"]*)"} $head -> design] } {
+    puts "MISS parasitics: $spef_path has no *DESIGN line in its header"
+    incr misses
+  } elseif { $design ne $level } {
+    puts "MISS parasitics: $spef_path is the extraction of $design, not of $level"
+    incr misses
+  }
+
+  # The two corners run side by side, one thread each, and leave their logs
+  # in the work folder.
+  file mkdir $work_dir
+  set sessions {}
   foreach corner { slow fast } {
     set ::env(CORNER) $corner
-    set session [open |[list openroad -exit -no_init -threads 1 [info script] 2>@1] r]
+    set log $work_dir/${level}_$corner.log
+    lappend sessions $corner $log \
+      [open |[list openroad -exit -no_init -threads 1 [info script] >& $log] w]
+  }
+  foreach { corner log channel } $sessions {
+    catch { close $channel }
     set finished 0
-    while { [gets $session line] >= 0 } {
+    set file [open $log]
+    while { [gets $file line] >= 0 } {
       if { [regexp {^(ok|MISS|note|info) } $line] } {
         puts $line
       }
@@ -78,9 +109,9 @@ if { ![info exists ::env(CORNER)] } {
         incr misses
       }
     }
-    catch { close $session }
+    close $file
     if { !$finished } {
-      puts "MISS session: the $corner corner ended before its figures"
+      puts "MISS session: the $corner corner ended before its figures, see $log"
       incr misses
     }
   }
@@ -124,23 +155,26 @@ if { [catch { read_sdc $sdc_path } message] } {
 }
 set_propagated_clock [all_clocks]
 
-if { [info exists ::env(SPEF_DIR)] } {
-  set spef $::env(SPEF_DIR)/$corner_name($corner).spef
-  if { [catch { read_spef $spef } message] } {
-    miss parasitics "cannot read $spef: $message"
-    finish
-  }
-  set wires "wires from [file tail $spef]"
-} else {
-  source $kit_dir/setRC.tcl
-  estimate_parasitics -placement
-  set wires "wires estimated from the placement"
+set scale_script [file join [file dirname [file normalize [info script]]] .. flow scripts scale_spef.py]
+set scaled $work_dir/${level}_$corner.spef
+if { [catch { exec python3 $scale_script $spef_path $scaled $spef_factor($corner) } message] } {
+  miss parasitics "cannot scale $spef_path: $message"
+  finish
 }
-puts "note $corner: $level in $mode mode, $wires"
+set status [catch { read_spef $scaled } message]
+file delete $scaled
+if { $status } {
+  miss parasitics "cannot read $spef_path: $message"
+  finish
+}
+puts [format "note %s: %s in %s mode, wires from %s with capacitance times %.2f" \
+  $corner $level $mode [file tail $spef_path] $spef_factor($corner)]
 
 # Clock arrival of the rising transition at a pin, in ns after the source
 # edge that caused it. Early and late arrivals differ by the derates, so we
-# take the middle, as the port budgets do for the mean arrival.
+# take the middle, as the port budgets do for the mean arrival. The drivers
+# along both paths are kept for the parasitics check.
+set clock_drivers {}
 proc arrival { pin } {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -148,6 +182,11 @@ proc arrival { pin } {
     set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
     if { $path eq "NULL" || ![regexp { (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark] } {
       return ""
+    }
+    foreach step [$path pins] {
+      if { [$step is_driver] } {
+        dict set ::clock_drivers $step 1
+      }
     }
     set edge [expr { $mark eq "^" ? "rise" : "fall" }]
     lappend times [expr { [$path arrival] - [[sta::find_clock $clock] time $edge] }]
@@ -268,6 +307,76 @@ if { $level eq "bcr_quad" } {
   if { $srams != 4 } {
     miss advance "$srams SRAM clock pins found, planned four"
   }
+}
+
+# Every net on the clock paths above must be annotated, and so must every
+# other loaded net, because a net missing from the SPEF is timed with its pin
+# loads alone and would pass unnoticed. The report lists the drivers.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set section ""
+set listed { none {} partial {} }
+set counts {}
+foreach line [split $report "\n"] {
+  if { [regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count part] } {
+    set section [expr { $part ne "" ? "partial" : "none" }]
+    dict set counts $section $count
+  } elseif { $section ne "" && [regexp {^ (\S+)$} $line -> name] } {
+    dict lappend listed $section $name
+  } elseif { $section eq "partial" && [regexp {^  \S+$} $line] } {
+    # a load of the driver above that the SPEF leaves out
+  } elseif { [string trim $line] ne "" } {
+    miss parasitics "unexpected line in the annotation report: $line"
+  }
+}
+incr checks 2
+if { [dict size $counts] != 2 } {
+  miss parasitics "the annotation report lacks its counts"
+  finish
+}
+foreach section { none partial } {
+  if { [dict get $counts $section] != [llength [dict get $listed $section]] } {
+    miss parasitics "the annotation report counts [dict get $counts $section] $section drivers and lists [llength [dict get $listed $section]]"
+  }
+}
+
+# The report escapes the slashes in flat names, and get_full_name does not,
+# so the drivers are matched as pins.
+set unannotated {}
+foreach name [concat [dict get $listed none] [dict get $listed partial]] {
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" } {
+    miss parasitics "the annotation report names $name, which is no pin of $level"
+  } else {
+    dict set unannotated $pin $name
+  }
+}
+set clock_missing {}
+foreach driver [dict keys $clock_drivers] {
+  if { [dict exists $unannotated $driver] } {
+    lappend clock_missing [dict get $unannotated $driver]
+  }
+}
+set loaded_missing {}
+dict for { pin name } $unannotated {
+  set iterator [$pin connected_pin_iterator]
+  while { [$iterator has_next] } {
+    if { [[$iterator next] is_load] } {
+      lappend loaded_missing $name
+      break
+    }
+  }
+  $iterator finish
+}
+set clock_count [dict size $clock_drivers]
+if { [llength $clock_missing] > 0 } {
+  miss parasitics "$corner: [llength $clock_missing] of $clock_count clock nets on the measured paths have no or partial parasitics, first [lindex [lsort $clock_missing] 0]"
+} else {
+  pass parasitics "$corner: all $clock_count clock nets on the measured paths are annotated"
+}
+if { [llength $loaded_missing] > 0 } {
+  miss parasitics "$corner: [llength $loaded_missing] loaded nets have no or partial parasitics, first [lindex [lsort $loaded_missing] 0]"
 }
 
 finish

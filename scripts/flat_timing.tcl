@@ -8,10 +8,13 @@
 #   TOP_PARASITICS   build/signoff/skathi_bcr/parasitics
 #   QUAD_PARASITICS  build/signoff/bcr_quad/parasitics
 #   SDC              constraints/skathi_bcr.sdc
+#   QUAD_SDC         constraints/bcr_quad.sdc
+#   QUAD_ABSTRACT    build/bcr_quad/abstract
 # PARASITICS=none times the netlists without wires, to try the linking before
-# any extraction exists. Every mode and corner runs in a session of its own
-# and leaves its log in WORK (build/flat_timing). Every miss prints one MISS
-# line, and any miss ends the run with exit status 1.
+# any extraction exists. Every mode and corner runs in sessions of its own,
+# at most THREADS (4) at a time, and leaves their logs in WORK
+# (build/flat_timing). Every miss prints one MISS line, and any miss ends the
+# run with exit status 1.
 
 proc setting { name default } {
   if { [info exists ::env($name)] && $::env($name) ne "" } {
@@ -25,26 +28,30 @@ set quad_netlist [setting QUAD_NETLIST build/signoff/bcr_quad/layout/final.v]
 set top_parasitics [setting TOP_PARASITICS build/signoff/skathi_bcr/parasitics]
 set quad_parasitics [setting QUAD_PARASITICS build/signoff/bcr_quad/parasitics]
 set sdc_path [setting SDC constraints/skathi_bcr.sdc]
+set quad_sdc [setting QUAD_SDC constraints/bcr_quad.sdc]
+set quad_abstract [setting QUAD_ABSTRACT build/bcr_quad/abstract]
 set kit_dir [setting KIT_DIR build/kit/ihp-sg13g2]
 set work_dir [setting WORK build/flat_timing]
 set parasitics [setting PARASITICS spef]
 set modes [setting MODES {func shift}]
 set corners [setting CORNERS {slow fast}]
+set threads [setting THREADS 4]
 set top skathi_bcr
 set partitions { u_quad_nw u_quad_ne u_quad_sw u_quad_se }
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
-set path_count 5
+set path_count 10
 
 # slow with maximum RC, fast with minimum RC, as sign-off extracts them
 array set corner_name { slow slow_1p08V_125C fast fast_1p32V_m40C }
 array set sram_corner { slow slow_1p08V_125C fast fast_1p32V_m55C }
 
 proc inputs { corner } {
-  global kit_dir sram corner_name sram_corner top_netlist quad_netlist sdc_path parasitics
+  global kit_dir sram corner_name sram_corner top_netlist quad_netlist sdc_path quad_sdc quad_abstract parasitics
   set files [list \
     $kit_dir/lib/sg13g2_stdcell_$corner_name($corner).lib \
     $kit_dir/lib/${sram}_$sram_corner($corner).lib \
-    $quad_netlist $top_netlist $sdc_path]
+    $quad_abstract/bcr_quad_$corner.lib \
+    $quad_netlist $top_netlist $sdc_path $quad_sdc]
   if { $parasitics ne "none" } {
     lappend files $::top_parasitics/$corner_name($corner).spef $::quad_parasitics/$corner_name($corner).spef
   }
@@ -70,42 +77,90 @@ if { ![info exists ::env(FLAT_SESSION)] } {
     exit 1
   }
 
-  # The sessions run side by side, one thread each. Each pipe is opened for
-  # writing only because the output goes to the session's log.
-  file mkdir $work_dir
-  set sessions {}
-  foreach mode $modes {
-    foreach corner $corners {
-      set ::env(FLAT_SESSION) "$mode $corner"
-      set log $work_dir/${mode}_$corner.log
-      lappend sessions $mode $corner $log \
-        [open |[list sta -no_init -exit -threads 1 [info script] >& $log] w]
+  # The sessions run side by side, one thread each and at most THREADS at a
+  # time, and each one's output is copied to its log as it comes.
+  set script [info script]
+  proc run_sessions { names } {
+    global work_dir threads script
+    set waiting $names
+    set ::running 0
+    while { [llength $waiting] > 0 || $::running > 0 } {
+      while { $::running < $threads && [llength $waiting] > 0 } {
+        set waiting [lassign $waiting name]
+        set ::env(FLAT_SESSION) $name
+        set log [open $work_dir/[join $name _].log w]
+        set channel [open |[list sta -no_init -exit -threads 1 $script 2>@1] r]
+        fconfigure $channel -blocking 0
+        fileevent $channel readable [list session_output $channel $log $name]
+        set ::started($name) [clock milliseconds]
+        incr ::running
+      }
+      vwait ::running
     }
   }
+  proc session_output { channel log name } {
+    puts -nonewline $log [read $channel]
+    if { ![eof $channel] } {
+      return
+    }
+    close $log
+    fconfigure $channel -blocking 1
+    set ::failed($name) [catch { close $channel }]
+    set ::seconds($name) [expr { ([clock milliseconds] - $::started($name)) / 1000.0 }]
+    incr ::running -1
+  }
+
+  # each level alone first, since the flat sessions compare against its counts
+  file mkdir $work_dir
+  set levels {}
+  set flats {}
+  foreach mode $modes {
+    foreach corner $corners {
+      foreach level { top quad } {
+        file delete $work_dir/${mode}_${corner}_$level.ends
+        lappend levels [list $mode $corner $level]
+      }
+      lappend flats [list $mode $corner flat]
+    }
+  }
+  run_sessions $levels
+  run_sessions $flats
+
   set summary {}
-  foreach { mode corner log channel } $sessions {
-    set status [catch { close $channel }]
-    set finished 0
-    set found 0
-    set file [open $log]
-    while { [gets $file line] >= 0 } {
-      if { [regexp {^(ok|MISS|note|path) } $line] || [string match "*not found*" $line] } {
-        puts $line
+  foreach mode $modes {
+    foreach corner $corners {
+      set times {}
+      foreach level { top quad flat } {
+        set name [list $mode $corner $level]
+        set log $work_dir/[join $name _].log
+        set finished 0
+        set found 0
+        set file [open $log]
+        while { [gets $file line] >= 0 } {
+          if { [regexp {^(ok|MISS|note|path) } $line] || [string match "*not found*" $line] } {
+            puts $line
+          }
+          if { [string match "MISS *" $line] } {
+            incr found
+          }
+          if { [string match "figures *" $line] } {
+            lappend summary [string range $line 8 end]
+            set finished 1
+          }
+          if { [string match "counted *" $line] } {
+            set finished 1
+          }
+        }
+        close $file
+        if { $found == 0 && (!$finished || $failed($name)) } {
+          puts "MISS session: $mode $corner $level ended before its figures, see $log"
+          incr found
+        }
+        incr misses $found
+        lappend times [format "%s %.0f s" [string map { top skathi_bcr quad bcr_quad } $level] $seconds($name)]
       }
-      if { [string match "MISS *" $line] } {
-        incr found
-      }
-      if { [string match "figures *" $line] } {
-        lappend summary [string range $line 8 end]
-        set finished 1
-      }
+      puts "note time: $mode $corner: [join $times {, }]"
     }
-    close $file
-    if { $found == 0 && (!$finished || $status) } {
-      puts "MISS session: $mode $corner ended before its figures, see $log"
-      incr found
-    }
-    incr misses $found
   }
 
   puts ""
@@ -120,7 +175,7 @@ if { ![info exists ::env(FLAT_SESSION)] } {
   exit [expr { $misses > 0 }]
 }
 
-lassign $::env(FLAT_SESSION) mode corner
+lassign $::env(FLAT_SESSION) mode corner level
 set misses 0
 set mode_corner "$mode $corner:"
 proc miss { check text } {
@@ -132,9 +187,71 @@ proc fail { check text } {
   exit 1
 }
 
-lassign [inputs $corner] stdcell_lib sram_lib
+# An endpoint counts when it has a setup or a hold slack. Antenna diodes and
+# pins that lead nowhere in this mode are endpoints to the timer too, but
+# they have neither.
+proc timed_endpoints { } {
+  set ends {}
+  foreach pin [sta::endpoints] {
+    if { [get_property $pin slack_max] ne "INF" || [get_property $pin slack_min] ne "INF" } {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
+
+lassign [inputs $corner] stdcell_lib sram_lib abstract_lib
 read_liberty $stdcell_lib
 read_liberty $sram_lib
+
+# Each level alone, with its own netlist, SDC and mode, lists the endpoints
+# that the flat session must find again. No wire adds or removes an
+# endpoint, so these sessions read no parasitics.
+if { $level ne "flat" } {
+  if { $level eq "top" } {
+    read_liberty $abstract_lib
+    read_verilog $top_netlist
+    set design $top
+    set level_sdc $sdc_path
+  } else {
+    read_verilog $quad_netlist
+    set design bcr_quad
+    set level_sdc $quad_sdc
+  }
+  if { [catch { link_design -no_black_boxes $design }] } {
+    fail link "$design alone does not link"
+  }
+  set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built 1
+  if { [catch { read_sdc $level_sdc } message] } {
+    fail constraints "cannot read $level_sdc for $design alone: $message"
+  }
+  set_propagated_clock [all_clocks]
+
+  # The top alone ends paths on the partitions' abstract pins, and the
+  # partition alone on its output ports. Flat timing runs through both.
+  set own {}
+  set ends [timed_endpoints]
+  foreach pin $ends {
+    if { $level eq "top" } {
+      set boundary [expr { ![get_property $pin is_port]
+                           && [get_full_name [get_cells -of_objects $pin]] in $partitions }]
+    } else {
+      set boundary [get_property $pin is_port]
+    }
+    if { !$boundary } {
+      lappend own [get_full_name $pin]
+    }
+  }
+  set file [open $work_dir/${mode}_${corner}_$level.ends w]
+  puts $file [join $own "\n"]
+  close $file
+  set where [expr { $level eq "top" ? "on the partitions' abstract pins" : "on its output ports" }]
+  puts "note endpoints: $mode_corner $design alone times [llength $ends] endpoints,\
+    [expr { [llength $ends] - [llength $own] }] of them $where, which leaves [llength $own] of its own"
+  puts "counted [llength $own]"
+  exit [expr { $misses > 0 }]
+}
 
 # the partition's own netlist, so each instance is timed as laid out
 read_verilog $quad_netlist
@@ -261,7 +378,7 @@ if { $parasitics ne "none" } {
   }
 }
 
-# slack, and the worst paths through any partition port
+# worst slack
 set figures [list $mode $corner]
 foreach { side check } { max setup min hold } {
   set wns [expr { 1e9 * [sta::worst_slack_cmd $side] }]
@@ -273,20 +390,156 @@ foreach { side check } { max setup min hold } {
     puts [format "ok   %s: %s worst slack %.3f ns" $check $mode_corner $wns]
   }
 }
+
+# worst paths through a partition port and inside a partition
+proc partition_of { name } {
+  set first [lindex [split $name /] 0]
+  return [expr { $first in $::partitions ? $first : "" }]
+}
 proc print_paths { label ends } {
+  if { [llength $ends] == 0 } {
+    miss paths "no $label path"
+    return
+  }
+  if { [llength $ends] < $::path_count } {
+    puts "note paths: $::mode_corner $label lists [llength $ends] paths, fewer than $::path_count"
+  }
   foreach end [lrange $ends 0 [expr { $::path_count - 1 }]] {
-    puts [format "%s: %s %.3f ns from %s to %s" $label $::mode_corner \
+    puts [format "path %s: %s %.3f ns from %s to %s" $label $::mode_corner \
       [get_property $end slack] \
       [get_full_name [get_property $end startpoint]] \
       [get_full_name [get_property $end endpoint]]]
   }
 }
 set boundary [get_pins [lmap name $partitions { string cat $name /* }]]
+set inside_ends {}
+foreach pin [sta::endpoints] {
+  if { [partition_of [get_full_name $pin]] ne "" } {
+    lappend inside_ends $pin
+  }
+}
 foreach { side check } { max setup min hold } {
-  print_paths "worst $check" [find_timing_paths -path_delay $side -group_path_count $path_count \
-    -endpoint_path_count 1 -sort_by_slack]
-  print_paths "path $check" [find_timing_paths -through $boundary -path_delay $side \
+  print_paths "$check through a port" [find_timing_paths -through $boundary -path_delay $side \
     -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
+
+  # The worst path to an endpoint in a partition may leave the partition and
+  # come back, so every path is followed pin by pin, and three are searched
+  # per endpoint in case the worst is of that kind.
+  set inside {}
+  set seen {}
+  if { [llength $inside_ends] > 0 } {
+    set ends [find_timing_paths -to $inside_ends -path_delay $side -group_path_count [expr { 20 * $path_count }] \
+      -endpoint_path_count 3 -unique_paths_to_endpoint -sort_by_slack]
+  } else {
+    set ends {}
+  }
+  foreach end $ends {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    set partition [partition_of $endpoint]
+    if { [dict exists $seen $endpoint] } {
+      continue
+    }
+    set kept 1
+    foreach point [get_property $end points] {
+      if { [partition_of [get_full_name [get_property $point pin]]] ne $partition } {
+        set kept 0
+        break
+      }
+    }
+    if { $kept } {
+      dict set seen $endpoint 1
+      lappend inside $end
+    }
+  }
+  print_paths "$check inside a partition" $inside
+}
+
+# Endpoint count. The flat design must time the endpoints of the top alone
+# and of each partition alone, less those on the boundary, and less those
+# that the top's tie-offs hold constant, such as the registers behind the
+# south partitions' unused dn_* inputs.
+set expected {}
+foreach level { top quad } {
+  set path $work_dir/${mode}_${corner}_$level.ends
+  if { [catch { open $path } file] } {
+    fail endpoints "no endpoint list from the $level session, $path"
+  }
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  set own($level) [llength $names]
+  foreach name $names {
+    if { $level eq "top" } {
+      dict set expected $name 1
+    } else {
+      foreach partition $partitions {
+        dict set expected $partition/$name 1
+      }
+    }
+  }
+}
+set flat_count 0
+set extra {}
+foreach pin [timed_endpoints] {
+  incr flat_count
+  set name [get_full_name $pin]
+  if { [dict exists $expected $name] } {
+    dict set expected $name 0
+  } else {
+    lappend extra $name
+  }
+}
+set held 0
+set lost {}
+dict for { name left } $expected {
+  if { $left } {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in { 0 1 } } {
+      incr held
+    } else {
+      lappend lost $name
+    }
+  }
+}
+proc are { count } {
+  return [expr { $count == 1 ? "is" : "are" }]
+}
+set sum [expr { $own(top) + [llength $partitions] * $own(quad) - $held }]
+set equation "$flat_count timed flat, $top alone $own(top) + [llength $partitions] x bcr_quad alone $own(quad)\
+  - $held held constant by the top = $sum"
+if { [llength $extra] > 0 } {
+  miss endpoints "$equation, but [llength $extra] timed flat [are [llength $extra]] not timed alone,\
+    first [lindex $extra 0]"
+}
+if { [llength $lost] > 0 } {
+  miss endpoints "$equation, but [llength $lost] timed alone [are [llength $lost]] not timed flat,\
+    first [lindex $lost 0]"
+}
+if { [llength $extra] + [llength $lost] == 0 } {
+  puts "ok   endpoints: $mode_corner $equation"
+}
+
+# unconstrained endpoints, as check_setup finds them
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+set unconstrained {}
+set stated 0
+foreach line [split [string trim $report] "\n"] {
+  if { [regexp {^Warning: There (is|are) (\d+) unconstrained endpoints?\.$} $line -> verb stated] } {
+    continue
+  } elseif { [regexp {^\s+(\S+)$} $line -> name] } {
+    lappend unconstrained $name
+  } elseif { $line ne "" } {
+    miss unconstrained "check_setup printed a line that is not understood: $line"
+  }
+}
+if { $stated != [llength $unconstrained] } {
+  miss unconstrained "check_setup counts $stated unconstrained endpoints but names [llength $unconstrained]"
+} elseif { $stated > 0 } {
+  miss unconstrained "$stated [expr { $stated == 1 ? "endpoint" : "endpoints" }] [are $stated] unconstrained,\
+    first [lindex $unconstrained 0]"
+} else {
+  puts "ok   unconstrained: $mode_corner 0 unconstrained endpoints"
 }
 
 puts "figures $figures"

@@ -7,7 +7,9 @@
 # buffer. In the good case the SRAMs take the clock ahead of the delay cell,
 # about 1.1 ns early at the slow corner. The bad case puts the SRAMs on a leaf,
 # as a tree built without the advance would, and hangs one register behind an
-# extra delay cell.
+# extra delay cell. Wires estimated from the placement stand in for the
+# extraction. The good case also gets a SPEF that lacks one leaf's net and
+# the wire to one register of another leaf.
 
 set case $::env(CASE)
 set out $::env(OUT)
@@ -106,4 +108,32 @@ if { $case eq "bad" } {
   put clock_late [expr { $die_w / (2 * $leaves) }] [expr { $middle_y - 40.0 }]
 }
 
+# both ports on the west edge, so that the clock port's net has a wire
+source $platform/make_tracks.tcl
+place_pin -pin_name clk -layer Metal3 -location [list 0.0 $middle_y] -pin_size {0.3 0.3} -force_to_die_boundary
+place_pin -pin_name data -layer Metal3 -location [list 0.0 [expr { $middle_y - 60.0 }]] -pin_size {0.3 0.3} -force_to_die_boundary
+
+# database first, as the flow writes it before its extraction
 write_db $out/bcr_quad_$case.odb
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+source $platform/setRC.tcl
+estimate_parasitics -placement -spef_file $out/bcr_quad_$case.spef
+
+if { $case eq "good" } {
+  set source [open $out/bcr_quad_good.spef]
+  set partial [open $out/bcr_quad_partial.spef w]
+  set skip 0
+  while { [gets $source line] >= 0 } {
+    if { [string match "*D_NET clock_leaf_net_2 *" $line] } {
+      set skip 1
+    }
+    if { !$skip && ![string match "*flop_3_0:CLK*" $line] } {
+      puts $partial $line
+    }
+    if { $skip && $line eq "*END" } {
+      set skip 0
+    }
+  }
+  close $source
+  close $partial
+}
