@@ -32,14 +32,19 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list { sg13g2_buf_4 sg13g2_buf
   -repair_clock_nets -dont_use_dummy_load
 
 # SRAM clock branch
-# One sg13g2_buf_16 in the middle of the partition, driven straight from the
-# port, drives the four SRAM clock pins. Its arrival is the port wire, one
-# buffer and a branch of about half the partition's height, against the
-# register tree's full insertion delay.
+# One sg13g2_buf_16 in the middle of the partition drives the four SRAM clock
+# pins. Its arrival is the port wire, two buffers and a branch of about half
+# the partition's height, against the register tree's full insertion delay.
+# The sg13g2_buf_8 ahead of it holds the advance near 1.0 ns. With the
+# buf_16 alone the routed advance came to 1.15 to 1.20 ns (run C3).
 if { [llength $sram_clock_pins] > 0 } {
   set sram_clock_net [odb::dbNet_create $block sram_clk]
+  set sram_delay_net [odb::dbNet_create $block sram_clk_delayed]
+  set sram_delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clk_delay]
   set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clk_buffer]
-  [$sram_buffer findITerm A] connect $clock_net
+  [$sram_delay findITerm A] connect $clock_net
+  [$sram_delay findITerm X] connect $sram_delay_net
+  [$sram_buffer findITerm A] connect $sram_delay_net
   [$sram_buffer findITerm X] connect $sram_clock_net
   set x_sum 0
   set y_sum 0
@@ -52,6 +57,8 @@ if { [llength $sram_clock_pins] > 0 } {
   set count [llength $sram_clock_pins]
   $sram_buffer setLocation [expr { $x_sum / $count }] [expr { $y_sum / $count }]
   $sram_buffer setPlacementStatus PLACED
+  $sram_delay setLocation [expr { $x_sum / $count }] [expr { $y_sum / $count }]
+  $sram_delay setPlacementStatus PLACED
 }
 if { [info exists level_clock_branches] } {
   build_branches
