@@ -317,6 +317,40 @@ it is 1. ``A`` is the sum of ``T_j`` over falling edges minus the sum over risin
 The high figure is then the total time that the strobe was high between edges of the burst.
 The duty cycle is ``high / (last - first)`` and the period ``(last - first)/(count - 1)``.
 
+Operating range
+~~~~~~~~~~~~~~~
+
+The edge errors are taken over the whole word, so a lane tracks only while every edge
+stays in the slot that it had at the last relock word. The offset ``d`` is that of
+the strobe against the reset period, so the UI is ``256*(1+d)`` u and the edges move by
+``2048*d`` u per word against the slots. The table below is a condition of use.
+
+==========================================  ================================================
+Condition                                   Limit
+==========================================  ================================================
+``LOOP`` settings                           ``kp`` 6, ``ki`` 12, ``lock_tol`` 64 (the reset values)
+frequency offset ``d``                      at most 16/32768 (488 ppm) either way, a UI of
+                                            255.875 u to 256.125 u
+fine time of every edge, relock to relock   16 u to 239 u
+words between relocks, a relock on every    16 (the longest burst), with every edge at
+burst                                       32 u to 223 u at the relock word
+words between relocks, no relock after the  112 at an offset of 16/32768 with the first edge
+first (windows back to back)                at 128 u at the relock word
+==========================================  ================================================
+
+For edges without jitter inside this range, from the word after the relock word
+on, ``locked`` stays set and ``rec_phase`` is within 4 u of the time of the word's
+first edge. That time counts from the start of the word and is truncated to whole u.
+Jitter adds to ``|S|`` directly and can clear ``locked`` for single words.
+
+Beyond the range, an edge that has left its slot has an error about 256 u off. ``|S|``
+then exceeds ``lock_tol``, and ``locked`` falls with the first word that carries
+such an edge, so ``rec_lock[1]`` is 0 at edge ``w+6`` together with that word's
+other ``rec_*``. For example, a lane with no further relock at an offset of 16/32768,
+its first edge at 128 u at the relock word, clears ``locked`` for word 128 after the
+relock word. From that word until the next relock word, ``rec_phase``, ``rec_period``
+and the burst statistics are not defined. ``locked`` still follows ``|S|`` word by word.
+
 Read-modify-write log
 ---------------------
 
@@ -533,7 +567,7 @@ Index      Name              Fields                                             
 =========  ================  ===========================================================  =============
 0x00       ``ID``            ``[31:8]`` 0x424351, ``[1:0]`` position                     constant
 0x01       ``PREAMBLE``      ``[15:0]`` value, ``[31:16]`` care                           0x00FF0000
-0x02       ``LOOP``          ``[3:0]`` kp_shift, ``[7:4]`` ki_shift, ``[17:8]`` lock_tol,  kp 5, ki 11,
+0x02       ``LOOP``          ``[3:0]`` kp_shift, ``[7:4]`` ki_shift, ``[17:8]`` lock_tol,  kp 6, ki 12,
                              ``[20]`` first_edge_falls                                    tol 64, 0
 0x03       ``STATUS``        ``[3:0]`` locked, one bit per local lane                     0
 0x04       ``SNAP``          ``[9:0]`` slot, ``[16]`` armed (W1 arms and clears valid),   0

@@ -85,19 +85,102 @@ edge ``p+2`` for a preamble word ``p``. Three things follow from it.
 Limits of the loop
 ~~~~~~~~~~~~~~~~~~
 
-Two limits were found by the testbench and are not yet designed out.
+We settle the gains on a per-word model of the loop as the RTL builds it. Let ``x`` be
+the phase error of a word's prediction and ``y`` the error of its period. A word with
+``n`` edges in the tap slots, whose slot numbers add up to ``m``, gives the loop sum
+``S = n*x + m*y``, because slot ``k`` is predicted at ``b + k*P``. With
+``Kp = 2**-kp`` and ``Ki = 2**-ki``, the update four words after the prediction,
+with the NCO's extrapolation by the new period, is::
 
-- The edge error is taken over the whole word (modulo 2048 u), not per unit
-  interval. When the phase drifts across a slot boundary between relocks, an edge
-  moves into the next slot and its error jumps by about 256 u. The loop therefore
-  assumes that the phase moves less than half a UI between relocks. With a relock
-  on every burst of at most 16 words, a frequency offset of 400 ppm moves it by
-  about 0.05 UI.
-- A linear analysis of the loop with its four-word delay and eight taps puts the
-  reset gains (``kp`` 5, ``ki`` 11) at the edge of stability for a lane that never
-  relocks. On the design, the frequency run did not diverge within about 560 cycles
-  at the reset gains, but its phase lag reached 5 u, so the frequency runs of the
-  testbench program ``kp`` 6 and ``ki`` 12. The reset values are to be revisited.
+   x[w+4] = x[w+3] + 8*y[w+4] - Kp*S[w]
+   y[w+4] = y[w+3] - Ki*S[w]
+
+and the characteristic equation is::
+
+   z**3 * (z-1)**2 + (n*Kp + m*Ki)*(z-1) + 8*n*Ki*z = 0
+
+The script ``doc/loop_gains.py`` finds the roots and margins and also runs a bit-exact
+model of the detector, loop and NCO of one lane. In a Verilator simulation of
+``bcr_lane`` on the eight cases at the largest offset below and 15 further cases (other
+gains, jitter, relocks every two or 16 words, offsets up to 1,500 ppm), the model
+agreed with the RTL in every ``rec_phase``, ``rec_period`` and ``rec_lock``. The
+figures below are the script's, for full words (``n`` 8, ``m`` 28):
+
+====  ====  ============  ===========  ============  ==================================
+kp    ki    largest root  gain margin  phase margin  Note
+====  ====  ============  ===========  ============  ==================================
+5     11    0.966         1.9 dB       9.7 deg       earlier reset pair
+5     12    0.927         3.6 dB       23.3 deg
+6     11    0.990         2.5 dB       3.8 deg
+6     12    0.945         7.9 dB       22.7 deg      reset pair
+6     13    0.898         9.6 dB       38.9 deg      lock flag drops, see below
+6     14    0.959         10.4 dB      50.6 deg
+7     13    0.976         13.9 dB      22.0 deg
+====  ====  ============  ===========  ============  ==================================
+
+Every pair with ``kp`` 4 or ``ki`` 10 is unstable. Sparser words lower the loop gain.
+Over every mask of the eight tap slots the pair 6 and 12 keeps its 7.9 dB, and a
+word with a single edge has the slowest root (0.995) and a phase margin of 12.1 deg.
+
+The integral term is truncated. A sum with ``0 <= S < 2**(ki-7)`` leaves the period
+alone, and a negative sum moves it by at least one LSB, so the loop settles with
+``S`` in that band and the proportional term carries the rest of the period error.
+With ``ki`` 13 the band reaches the reset ``lock_tol`` of 64, and in the model a lane
+that relocks on every 16-word burst loses the lock flag at offsets of only 2 LSBs
+(61 ppm). With ``ki`` 12 the band ends at 32, half of ``lock_tol``.
+
+The reset gains are therefore ``kp`` 6 and ``ki`` 12, the pair that the frequency
+runs of the testbench program. They leave a gain margin of 7.9 dB (the
+loop gain may grow 2.5 times) and a largest root of 0.945, where the earlier pair had
+1.9 dB and 0.966. Across the operating range below the recovered phase stays within
+4 u of the strobe.
+
+Operating range
+^^^^^^^^^^^^^^^
+
+The edge error is taken over the whole word (modulo 2048 u), not per unit interval.
+An edge that drifts into the next slot is compared with that slot's prediction, so
+its error jumps by about 256 u. What limits the lane is therefore the movement of the
+edges against the slots between relocks, and not the lag of the prediction, which
+may be far larger than half a UI without harm. An edge centred in its slot at the
+relock may move half a UI. We keep 16 u of that for jitter, so every edge must stay
+between 16 u and 239 u in its slot from one relock to the next.
+
+A strobe whose UI is ``256*(1+d)`` u moves its edges by ``2048*d`` u per word against
+the slots. The loop sets the largest offset. Acquired from the reset period, lanes
+whose edges are centred at the relock keep ``locked`` from the word after the relock
+up to 17 period LSBs (519 ppm). We state the range one LSB lower, at ``d`` =
+±16/32768 (±488 ppm, a UI of 256 ± 0.125 u), where the edges move 1 u per word:
+
+- A lane that relocks on every burst moves at most 16 u in the longest burst of 16
+  words. The range holds for every burst whose edges lie between 32 u and 223 u at
+  its relock word.
+- A lane that never relocks, with windows back to back after its first relock, runs
+  112 words from a relock with centred edges. In general it runs the distance from
+  its edges at the relock to 16 u or 239 u, divided by ``2048*|d|`` u.
+
+The script checks the range over offsets of 0 to 16 LSBs of either sign, edges at 16
+to 224 u at the relock, and lanes that never relock or relock every 2 or 16 words.
+In all 1,380 runs ``locked`` held from the word after the relock, ``|S|`` stayed at
+or below 59 and ``rec_phase`` stayed within 4 u of the word's first edge. The same sweep
+with ``ki`` 13 misses in 112 runs. These figures are for edges without jitter. With
+±2 u of jitter at 488 ppm the model drops ``locked`` for single words.
+
+Three weaknesses remain. With any offset the edges sweep across the slots, one UI
+every ``1/(2048*|d|)`` words (256 words at 488 ppm), so a lane at a non-zero offset
+leaves the range from time to time whatever its relocks, and only the bursts clear
+of a slot boundary are covered. Wrapping the edge error per unit interval would
+remove this limit, but it is not in the RTL. Outside windows the NCO holds its phase,
+so in a lane that never relocks every word between two windows adds ``2048*d`` u of
+phase error at the next window (we derived this from the NCO rule and did not
+simulate it). Finally, the phase margin of 22.7 deg, 12.1 deg for single-edge
+words, leaves the loop underdamped.
+
+Beyond the range an edge leaves its slot, ``|S|`` exceeds ``lock_tol`` and
+``locked`` falls with that word. In the cases beyond the range at ±488 ppm, the
+model and ``bcr_lane`` both drop it at word 128 after the relock. The loop then
+pulls its phase over by one UI, and until the next relock the recovered timing and
+the burst figures are not defined.
 
 Log update
 ----------
@@ -400,10 +483,15 @@ changed. A few choices are not the tools' defaults:
   around them. The partition's route stops after twelve iterations, because it
   stalled in two corners of the north SRAMs before they were thinned out (runs R3
   and R4).
-- The ECO stage times the routed database with extracted wires. Where setup, hold or
-  a driver's load fails (a load counts with sign-off's 1.12 capacitance factor), or
-  the route left violations, it resizes, swaps pins and buffers, and reroutes the
-  touched nets together with every violation, with the route's own cap. It keeps the
+- The ECO stage times the routed database with extracted wires. Setup is read the way
+  sign-off reads it, in each mode at each corner in a session of its own, with the
+  parasitics read ahead of the SDC, because the flow's union of the modes times the
+  scan enable at the functional period and read the top 0.35 ns worse than sign-off
+  (run F1). The final report prints the same four readings. Where setup, hold (on
+  the flow's stricter constraints) or a driver's load fails (a load counts with
+  sign-off's 1.12 capacitance factor), or the route left violations, it resizes,
+  swaps pins and buffers, and reroutes the touched nets together with every
+  violation, with the route's own cap. It keeps the
   result only if it has fewer router violations, or as many and no worse timing or
   loads, because a clean route cannot be had later and slack still can.
 - Every stage estimates Metal5 wires at the extracted 2.04e-4 pF/um, because the
