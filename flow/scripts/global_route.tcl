@@ -34,10 +34,13 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $level_dir/congestion_design.rpt
 
+# The repairs run inside an incremental route: removing a rebuffer chain
+# destroys nets that the router has not seen, and outside it that crashed the
+# router (signal 11 in GlobalRouter::removeNet, top level, run R8).
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $level_dir/congestion_timing.rpt
 
