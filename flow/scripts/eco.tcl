@@ -171,6 +171,37 @@ while { [check_antennas] > 0 && $antenna_rounds < 2 } {
   detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1
   incr antenna_rounds
 }
+# violations left over the SRAMs
+# The SRAMs leave Metal4 tracks between their supply stripes. A net that the
+# router cannot finish dives onto them under the Metal5 straps and shorts to
+# the stripes (run R8), and further passes alone left it so. Metal4 is then
+# blocked over the SRAMs, away from their pin edges, for up to three passes.
+set left [route_violations $level_dir/eco_drc.rpt]
+if { $left > 0 } {
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set margin [expr { 10 * [$block getDbUnitsPerMicron] }]
+  set blockages {}
+  foreach inst [instances_of $sram] {
+    set box [$inst getBBox]
+    lappend blockages [odb::dbObstruction_create $block $metal4 [$box xMin] [expr { [$box yMin] + $margin }] \
+      [$box xMax] [expr { [$box yMax] - $margin }]]
+  }
+  set passes 0
+  while { $left > 0 && $passes < 3 } {
+    detailed_route -output_drc $level_dir/eco_drc.rpt -droute_end_iter $eco_iterations -verbose 1
+    set now [route_violations $level_dir/eco_drc.rpt]
+    incr passes
+    puts "eco: router pass $passes with Metal4 blocked over the SRAMs: $now violations, $left before"
+    if { $now >= $left } {
+      set left $now
+      break
+    }
+    set left $now
+  }
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
 check_antennas -report_file $level_dir/eco_antennas.rpt
 global_connect
 
