@@ -55,7 +55,10 @@
       "+test=relock",
       "+test=frequency",
       "+test=resets",
-      "+test=snapshots"
+      "+test=snapshots",
+      "+test=loop_hold",
+      "+test=loop_edge",
+      "+test=loop_beyond"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,7 +65,10 @@
       "+test=relock",
       "+test=frequency",
       "+test=resets",
-      "+test=snapshots"
+      "+test=snapshots",
+      "+test=loop_hold",
+      "+test=loop_edge",
+      "+test=loop_beyond"
     ]
   },
   "spec": "doc/interface.rst",

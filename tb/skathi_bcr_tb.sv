@@ -286,6 +286,9 @@ module skathi_bcr_tb;
   int ready_mode;
   int ready_percent;
 
+  // time of each lane's first edge in the word, in whole u from the word start, -1 for none
+  int first_time_hist[256][16];
+
   always @(negedge clk) begin
     logic [127:0] mask;
     logic [1023:0] fine;
@@ -294,6 +297,11 @@ module skathi_bcr_tb;
     ts_edge_mask <= mask;
     ts_fine_time <= fine;
     mask_hist[cyc & 255] = mask;
+    for (int n = 0; n < 16; n++) begin
+      first_time_hist[cyc & 255][n] = -1;
+      for (int k = 7; k >= 0; k--)
+        if (mask[8*n + k]) first_time_hist[cyc & 255][n] = 256 * k + int'(fine[64*n + 8*k +: 8]);
+    end
     if (sched.exists(cyc)) begin
       command = sched[cyc];
       sched.delete(cyc);
@@ -661,15 +669,16 @@ module skathi_bcr_tb;
     bit ack, returned;
 
     // timestamp to rec_* and to the NCO update: every edge of word w comes
-    // 10 u late, so |S| = 80 exceeds lock_tol and the lock flag falls with
-    // the NCO update of word w alone
+    // 40 u late, so |S| = 320 exceeds lock_tol and the lock flag falls with
+    // the NCO update of word w alone. At kp 6 a 10 u step moved rec_phase by
+    // less than 1 u, which the output truncates away.
     for (int n = 0; n < 16; n++) base[n] = 64 + 8 * n;
     all_lanes(64, 8, 32768, 0, 0);
     plan(5, 16, 1'b1, 2);
     s0 = plan_s;
     w = s0 + 6;
     bump_cycle = w;
-    bump_u = 10;
+    bump_u = 40;
     wait_cycle(w + 5);
     for (int n = 0; n < 16; n++)
       if (int'(rec_phase[11*n +: 11]) != base[n] || rec_period[12*n +: 12] != 12'h800 || rec_lock[2*n +: 2] != 2'b11)
@@ -865,6 +874,27 @@ module skathi_bcr_tb;
     finish_plan();
     ready_mode = 0;
     readout(0, 20, 32, 1'b1, records);
+
+    // Readout of NE while one-word bursts on alternate banks run at the
+    // minimum spacing. Four bursts are then in flight, and each new burst's
+    // prefetch is chosen from the fourth table entry behind the oldest.
+    ring_write(0, 5, {6'd0, 10'd20, 14'd0, 2'd1});
+    ring_write(0, 6, 32'd24);
+    readout_count_reg = 24;
+    for (int loop = 0; loop < 32; loop++)
+      for (int slot = 20; slot < 52; slot++) plan(slot, 1, 1'b0, 2);
+    wait_cycle(plan_s - 1800);
+    ready_mode = 1;
+    ready_percent = 80;
+    beats.delete();
+    ring_write(0, 7, 32'd1);
+    while (beats.size() < 48) begin
+      if (cyc > plan_e) fail("hazards: traffic ended before the NE readout");
+      @(posedge clk);
+    end
+    finish_plan();
+    ready_mode = 0;
+    readout(1, 20, 32, 1'b1, records);
   endtask
 
   // ------------------------------------------------------------ run: relock
@@ -916,6 +946,8 @@ module skathi_bcr_tb;
     ring_expect(4, 'h11 + 5 * 3, 32'd0, "snapshot offset");
     ring_expect(4, 'h13 + 5 * 3, 32'(2048 + 1792 + fine[15]), "snapshot last");
 
+    s2_back_to_back();
+
     // two-word bursts back to back with a wrong starting period
     core_reset(4);
     ring_write(1, 1, 32'h0000_0000);
@@ -959,6 +991,55 @@ module skathi_bcr_tb;
 
     core_reset(4);
     first_edge_sweep();
+  endtask
+
+  // ------------------------------------------------------------ review case S2
+  // Burst B starts in the cycle after burst A's last word, and every first word
+  // relocks (PREAMBLE care 0). B's first word steps the phase, so the last two
+  // words of A must still show A's phase and B's first word the new one.
+  task automatic s2_back_to_back();
+    int lengths[4] = '{2, 3, 2, 16};
+    int phase_before[16], phase_after[16], step[16];
+    longint s_a, e_a, s_b;
+    int got, expected;
+
+    for (int node = 1; node <= 4; node++) ring_write(node, 1, 32'h0000_0000);
+    all_lanes(30, 12, 32768, 0, 0);
+    for (int n = 0; n < 16; n++) phase_after[n] = 30 + 12 * n;
+
+    for (int pair = 0; pair < 4; pair++) begin
+      plan(330 + 2 * pair, lengths[pair], 1'b1, 8);
+      s_a = plan_s;
+      e_a = plan_e;
+      plan(331 + 2 * pair, 2, 1'b1, 2);
+      s_b = plan_s;
+      if (s_b != e_a + 1) fail($sformatf("S2 check: burst B starts at %0d, A ends at %0d", s_b, e_a));
+      for (int n = 0; n < 16; n++) begin
+        step[n] = ((n + pair) % 2) ? -29 : 37;
+        phase_before[n] = phase_after[n];
+        phase_after[n] = phase_before[n] + step[n];
+      end
+
+      // the step takes effect from word s_b on, which the driver forms in cycle s_b
+      while (cyc < s_b) begin
+        @(posedge clk);
+        #1;
+      end
+      for (int n = 0; n < 16; n++) gen_phase[n] += 128 * step[n];
+
+      for (longint w = e_a - 1; w <= s_b; w++) begin
+        wait_cycle(w + 6);
+        for (int n = 0; n < 16; n++) begin
+          got = int'(rec_phase[11*n +: 11]);
+          expected = (w < s_b) ? phase_before[n] : phase_after[n];
+          if (rec_phase[11*n +: 11] !== model_rec_phase[11*n +: 11] || got != expected)
+            fail($sformatf("S2 check: lane %0d word %0d (%s) rec_phase %0d, model %0d, expected %0d", n, w,
+                           (w < s_b) ? "last words of A" : "relock word of B", got, model_rec_phase[11*n +: 11], expected));
+        end
+      end
+    end
+    finish_plan();
+    $display("CHECK S2 back-to-back relock: 4 bursts, their last two words and the next relock word on 16 lanes agree with the model");
   endtask
 
   // ------------------------------------------------------------ first edges of sparse words
@@ -1024,6 +1105,160 @@ module skathi_bcr_tb;
       end
     end
     finish_plan();
+  endtask
+
+  // ------------------------------------------------------------ loop operating range
+  // Limits at the reset gains: an offset of at most 16/32768 of the 256 u UI
+  // either way, 16 words between relocks with every edge at 32 u to 223 u at
+  // the relock word, or 112 words with no relock after the first when the
+  // first edge was at 128 u.
+  localparam int RANGE_OFFSET = 16;
+  localparam logic [31:0] LOOP_RESET = 32'h0000_40C6;
+
+  // NW and SE relock on every burst (PREAMBLE care 0). NE and SW keep the reset
+  // PREAMBLE, which needs an empty word before the first word of a window, so
+  // with windows back to back they relock at the first burst alone.
+  function automatic bit every_burst(int n);
+    return lane_part(n) == 0 || lane_part(n) == 3;
+  endfunction
+
+  // even local lanes have the long UI, so their edges move later every word
+  function automatic int lane_sign(int n);
+    return (((n % 8) / 2) % 2 == 0) ? 1 : -1;
+  endfunction
+
+  // the lane's first edge at fine time u of word w, every UI an edge, no jitter
+  task automatic lane_at(int n, longint w, int fine, longint period);
+    gen_phase[n] = (w <<< 18) + 128 * fine;
+    gen_period[n] = period;
+    gen_ui[n] = 0;
+    gen_jitter[n] = 0;
+    gen_mode[n] = 0;
+  endtask
+
+  // First word that carries an edge outside the slot it had at the relock
+  // word w0, for a lane set with lane_at(n, w0, fine, period); -1 if none
+  // within the given words.
+  function automatic longint leave_word(longint w0, int fine, longint period, int words);
+    longint t;
+    for (longint j = 0; j < 8 * words; j++) begin
+      t = (w0 <<< 18) + 128 * fine + j * period;
+      if ((t >>> 15) != 8 * w0 + j) return t >>> 18;
+    end
+    return -1;
+  endfunction
+
+  // Bursts of 16 words back to back. Lanes relocking once start with their
+  // first edge at 128 u. Lanes relocking on every burst are set at each burst
+  // start to every_fine (long UI) or 255 - every_fine (short UI). Inside the
+  // range every word after a relock word must keep locked and a rec_phase
+  // within 4 u of its first edge. Past it, locked must fall with the first
+  // word that carries an edge outside its relock slot.
+  task automatic loop_train(string name, int train_bursts, int once_offset, int every_offset, int every_fine, bit hold);
+    longint starts[$];
+    longint first_word, last_word, w;
+    longint relock_word[16], leave[16], period[16];
+    int fine[16], range_words[16];
+    int time_now, phase, falls, early_falls, words_checked;
+    bit fallen[16];
+
+    for (int node = 1; node <= 4; node++) ring_expect(node, 2, LOOP_RESET, {name, ": LOOP at its reset value"});
+    ring_write(1, 1, 32'h0000_0000);
+    ring_write(4, 1, 32'h0000_0000);
+
+    plan(400, 16, 1'b1, 8);
+    starts.push_back(plan_s);
+    for (int b = 1; b < train_bursts; b++) begin
+      plan(400 + b, 16, 1'b1, 2);
+      starts.push_back(plan_s);
+    end
+    first_word = starts[0];
+    last_word = plan_e;
+    for (int n = 0; n < 16; n++) begin
+      if (every_burst(n)) begin
+        fine[n] = (lane_sign(n) > 0) ? every_fine : 255 - every_fine;
+        period[n] = 32768 + lane_sign(n) * every_offset;
+        range_words[n] = (every_offset <= RANGE_OFFSET && every_fine <= 223) ? 16 : 0;
+      end else begin
+        fine[n] = 128;
+        period[n] = 32768 + lane_sign(n) * once_offset;
+        range_words[n] = (once_offset <= RANGE_OFFSET) ? 112 : 0;
+      end
+      lane_at(n, first_word, fine[n], period[n]);
+    end
+
+    words_checked = 0;
+    falls = 0;
+    early_falls = 0;
+    while (cyc < last_word + 6) begin
+      @(posedge clk);
+      #1;
+
+      // lanes relocking on every burst start each burst from the same edge time
+      foreach (starts[b])
+        if (b > 0 && cyc == starts[b])
+          for (int n = 0; n < 16; n++)
+            if (every_burst(n)) lane_at(n, cyc, fine[n], period[n]);
+
+      // rec_* of word w are at the pins now
+      w = cyc - 6;
+      if (w < first_word || w > last_word) continue;
+      for (int n = 0; n < 16; n++) begin
+        if (w == first_word || (every_burst(n) && bursts[find_window(w)].s == w)) begin
+          relock_word[n] = w;
+          leave[n] = leave_word(w, fine[n], period[n], every_burst(n) ? 16 : train_bursts * 16);
+          fallen[n] = 1'b0;
+          continue;
+        end
+        time_now = first_time_hist[w & 255][n];
+        phase = sext(int'(rec_phase[11*n +: 11]) - time_now, 11);
+        if (w - relock_word[n] < range_words[n]) begin
+          if (leave[n] >= 0 && w >= leave[n]) fail($sformatf("%s: lane %0d word %0d has left the operating range (stimulus)", name, n, w));
+          if (rec_lock[2*n + 1] !== 1'b1 || phase > 4 || phase < -4)
+            fail($sformatf("%s check: lane %0d word %0d (%0d after its relock) locked %0b, rec_phase %0d against a first edge at %0d u",
+                           name, n, w, w - relock_word[n], rec_lock[2*n + 1], rec_phase[11*n +: 11], time_now));
+          words_checked++;
+        end else if (hold) begin
+          fail($sformatf("%s: lane %0d word %0d is past the words the range allows (stimulus)", name, n, w));
+        end else if (w == leave[n]) begin
+          if (rec_lock[2*n + 1] !== 1'b0)
+            fail($sformatf("%s check: lane %0d word %0d (%0d after its relock) carries an edge outside its slot, and locked is still set",
+                           name, n, w, w - relock_word[n]));
+          falls++;
+        end else if (!fallen[n] && (leave[n] < 0 || w < leave[n]) && rec_lock[2*n + 1] === 1'b0) begin
+          early_falls++;
+        end
+        if (rec_lock[2*n + 1] === 1'b0) fallen[n] = 1'b1;
+      end
+    end
+    finish_plan();
+    $display("CHECK %s: %0d lane words inside the range kept locked, with rec_phase within 4 u of the first edge", name, words_checked);
+    if (!hold) begin
+      $display("CHECK %s: locked was clear in each of the %0d words that first carried an edge outside its slot; in %0d segments it had fallen earlier, past the range",
+               name, falls, early_falls);
+      if (falls == 0) fail({name, ": no lane left its slots"});
+    end
+  endtask
+
+  // ------------------------------------------------------------ run: loop_hold
+  // reset gains at the largest offset, six bursts after the first relock
+  task automatic run_loop_hold();
+    loop_train("loop_hold", 6, RANGE_OFFSET, RANGE_OFFSET, 128, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------ run: loop_edge
+  // The edge of the range: 112 words with no relock after the first, and 16-word
+  // bursts relocking with their edges at 223 u (long UI) or 32 u (short UI).
+  task automatic run_loop_edge();
+    loop_train("loop_edge", 7, RANGE_OFFSET, RANGE_OFFSET, 223, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------ run: loop_beyond
+  // Past the range: ten bursts with no relock after the first, where the edges
+  // leave their slots at word 128, and bursts relocking at 223 u or 32 u with
+  // three times the largest offset, where they leave them at word 11.
+  task automatic run_loop_beyond();
+    loop_train("loop_beyond", 10, RANGE_OFFSET, 3 * RANGE_OFFSET, 223, 1'b0);
   endtask
 
   // ------------------------------------------------------------ run: resets
@@ -1169,6 +1404,51 @@ module skathi_bcr_tb;
       fail($sformatf("resets: frame behind a stopped clk came back %0b, ack %0b, data 0x%0h, after %0d ring cycles",
                      returned, ack, rdata, last_delay));
 
+    // Ring reset while clk is stopped and a read is on the chain. The core half
+    // learns of the reset when clk runs again and then waits for the request to
+    // fall, so a read raised in the meantime is not taken until the next ring
+    // reset, and the old read never completes it.
+    fork
+      ring_access(1, 0, 0, 0, 32'd0, rdata, ack, returned);
+      begin
+        @(posedge ring_in);
+        repeat (56) @(posedge ring_clk);
+        #1;
+        clk_hold = 1'b1;
+        repeat (2) @(posedge ring_clk);
+        #1;
+        ring_abort = 1'b1;
+        ring_rst_n = 1'b0;
+      end
+    join
+    if (returned) fail("resets: a frame came back through a ring reset with clk stopped");
+    repeat (3) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    ring_abort = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    fork
+      ring_access(1, 0, 0, 1, 32'd0, rdata, ack, returned);
+      begin
+        repeat (60) @(posedge ring_clk);
+        #1;
+        clk_hold = 1'b0;
+        repeat (150) @(posedge ring_clk);
+        ring_abort = 1'b1;
+      end
+    join
+    if (returned)
+      fail($sformatf("resets: a read raised with clk stopped after a ring reset came back, ack %0b, data 0x%0h", ack, rdata));
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    ring_abort = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    ring_expect(0, 1, 32'h108, "WINDOW_CTRL read after the second ring reset");
+
     // test mode takes the core out of reset as rst_n rises, two edges early
     @(posedge clk);
     #1;
@@ -1192,7 +1472,9 @@ module skathi_bcr_tb;
   endtask
 
   // ------------------------------------------------------------ run: snapshots
-  task automatic expect_stats(int n, int slot, int len, int fine, int falls, output int figures[5]);
+  // fixed_mask 0 takes the traffic generator's pattern, else that mask in every word
+  task automatic expect_stats(int n, int slot, int len, int fine, int falls, output int figures[5],
+                              input logic [7:0] fixed_mask = 8'h00);
     int count, first, last, a;
     bit rising;
     count = 0;
@@ -1201,7 +1483,7 @@ module skathi_bcr_tb;
     a = 0;
     for (int i = 0; i < len; i++)
       for (int k = 0; k < 8; k++)
-        if (pattern_mask(slot, i, n)[k]) begin
+        if ((fixed_mask != 0) ? fixed_mask[k] : pattern_mask(slot, i, n)[k]) begin
           int t;
           t = 2048 * i + 256 * k + fine;
           rising = ((count & 1) == falls);
@@ -1265,7 +1547,40 @@ module skathi_bcr_tb;
     ring_expect(0, 'h11 + 3 * 13, 32'(sext(fine[13] - fine[ref_lane], 11)), "skew max");
     traffic_stop = 1'b1;
     wait (side_done);
+    odd_word_sweep();
     run_readback();
+  endtask
+
+  // ------------------------------------------------------------ odd edge counts on every lane
+  // Every word has an odd edge count, so the edge parity carried from word to
+  // word decides the sign of each later word in the high figure.
+  task automatic odd_word_sweep();
+    logic [7:0] masks[6] = '{8'h0B, 8'h07, 8'h13, 8'h31, 8'hE0, 8'h15};
+    int fine[16];
+    int figures[5];
+    int slot, len, n;
+    slot = 70;
+    len = 3;
+    for (n = 0; n < 16; n++) begin
+      fine[n] = 24 + ((n * 37) % 200);
+      lane_setup(n, fine[n], 32768, 0, 4);
+      gen_mask[n] = masks[n % 6];
+      gen_lead[n] = 0;
+    end
+    for (int node = 1; node <= 4; node++) ring_write(node, 4, 32'h0001_0000 | 32'(slot));
+    plan(slot, len, 1'b1, 6);
+    finish_plan();
+    for (int node = 1; node <= 4; node++) begin
+      ring_expect(node, 4, 32'h0002_0000 | 32'(slot), "odd words: snapshot valid");
+      for (int l = 0; l < 4; l++) begin
+        n = part_lane(node - 1, l);
+        // NE was given first_edge_falls above
+        expect_stats(n, slot, len, fine[n], (node == 2) ? 1 : 0, figures, masks[n % 6]);
+        ring_expect(node, 'h10 + 5 * l, 32'(figures[0]), $sformatf("odd words: lane %0d count", n));
+        ring_expect(node, 'h13 + 5 * l, 32'(figures[3]), $sformatf("odd words: lane %0d last", n));
+        ring_expect(node, 'h14 + 5 * l, 32'(figures[4]), $sformatf("odd words: lane %0d high", n));
+      end
+    end
   endtask
 
   // ------------------------------------------------------------ run: register readback
@@ -1428,6 +1743,9 @@ module skathi_bcr_tb;
       "frequency": run_frequency();
       "resets": run_resets();
       "snapshots": run_snapshots();
+      "loop_hold": run_loop_hold();
+      "loop_edge": run_loop_edge();
+      "loop_beyond": run_loop_beyond();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
