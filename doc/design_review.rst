@@ -125,7 +125,9 @@ Second review
      - high
      - The relocked phase stays in the predictor bypass for three words, and the NCO
        is loaded only at the preamble word's own update.
-     - Bench run ``test=relock`` (back-to-back two-word bursts with a phase step).
+     - Bench run ``test=relock`` (back-to-back two-word bursts with a phase step), and
+       its named check ``S2 check``: the last two ``rec_phase`` values of a burst and
+       the relock word of the burst that follows with no gap, each against the model.
    * - S3
      - With two-word bursts back to back every loop sum was dropped as predicted
        before a relock, so the frequency was never corrected.

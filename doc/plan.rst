@@ -100,11 +100,14 @@ and the characteristic equation is::
    z**3 * (z-1)**2 + (n*Kp + m*Ki)*(z-1) + 8*n*Ki*z = 0
 
 The script ``doc/loop_gains.py`` finds the roots and margins and also runs a bit-exact
-model of the detector, loop and NCO of one lane. In a Verilator simulation of
-``bcr_lane`` on the eight cases at the largest offset below and 15 further cases (other
-gains, jitter, relocks every two or 16 words, offsets up to 1,500 ppm), the model
-agreed with the RTL in every ``rec_phase``, ``rec_period`` and ``rec_lock``. The
-figures below are the script's, for full words (``n`` 8, ``m`` 28):
+model of the detector, loop and NCO of one lane. That lane model was compared once
+with a Verilator simulation of ``bcr_lane`` on the eight cases at the largest offset
+below and 15 further cases (other gains, jitter, relocks every two or 16 words,
+offsets up to 1,500 ppm) and agreed in every ``rec_phase``, ``rec_period`` and
+``rec_lock``. That harness is not kept in the project. The testbench's runs
+``loop_hold``, ``loop_edge`` and ``loop_beyond`` check the block itself at the edge of
+the range and beyond it (run B4). The figures below are the script's, for full words
+(``n`` 8, ``m`` 28):
 
 ====  ====  ============  ===========  ============  ==================================
 kp    ki    largest root  gain margin  phase margin  Note
@@ -178,7 +181,8 @@ words, leaves the loop underdamped.
 
 Beyond the range an edge leaves its slot, ``|S|`` exceeds ``lock_tol`` and
 ``locked`` falls with that word. In the cases beyond the range at ±488 ppm, the
-model and ``bcr_lane`` both drop it at word 128 after the relock. The loop then
+script's model and the bench run ``loop_beyond`` both drop it at word 128 after the
+relock. The loop then
 pulls its phase over by one UI, and until the next relock the recovered timing and
 the burst figures are not defined.
 
