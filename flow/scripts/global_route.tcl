@@ -36,7 +36,7 @@ global_route -end_incremental -congestion_report_file $level_dir/congestion_desi
 
 # The repairs run inside an incremental route: removing a rebuffer chain
 # destroys nets that the router has not seen, and outside it that crashed the
-# router (signal 11 in GlobalRouter::removeNet, top level, run R8).
+# router (signal 11 in GlobalRouter::removeNet, top level, run T8).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_setup $setup_margin
