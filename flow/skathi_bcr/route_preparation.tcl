@@ -1,6 +1,14 @@
 # skathi_bcr: channel feeds to the south partitions, ahead of global route
 source $flow_dir/$level/channels.tcl
 
+# Setup repair after global route, without removing rebuffer chains
+# remove_buffers crashed the router here, in GlobalRouter::removeNet, both
+# outside an incremental route and inside one (run T8). The top keeps the
+# chains that its one repair pass makes.
+proc repair_setup { margin } {
+  repair_timing -setup -repair_tns 100 -setup_margin $margin
+}
+
 set block [ord::get_db_block]
 set north_edge [um [[[only_instance bcr_quad u_quad_nw] getBBox] yMin]]
 
