@@ -71,10 +71,15 @@ With two of them this time, the router crashed::
      2# grt::GlobalRouter::removeNet(odb::dbNet*)
      3# odb::dbNet::destroy(odb::dbNet*)
 
-The nets that the repair had made were unknown to the router, which had not been in
-an incremental run. The stage now runs the setup and hold repairs inside
-``global_route -start_incremental`` and ``-end_incremental``, at both levels. Run R7
-had removed no chain at the top, which is why it never met this.
+We first ran the stage's setup and hold repairs inside ``global_route
+-start_incremental`` and ``-end_incremental``, at both levels, on the guess that the
+router did not know the nets that the repair had made. The top crashed the same way.
+The top's route preparation now replaces the stage's setup repair with a single
+``repair_timing`` pass, without the removal of rebuffer chains, and the stage then
+ended at -0.091 ns in the flow's reading (35 s, no overflow, on the trial's partition
+views). The incremental wrapping stayed in the shared stage, because the partition's
+routes of this trial and of run R9 were built with it, and its comment overstates
+what it does. Run R7 had removed no chain at the top, which is why it never met this.
 
 Not checked here
 ----------------
