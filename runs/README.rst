@@ -4,8 +4,10 @@ Runs
 Each row is a run that decided something. WNS and TNS are setup slack at the slow
 corner (1.08 V, 125 C), 5% OCV and 300 ps uncertainty, with estimated wires up to
 the clock tree and extracted ones after routing; hold is at the fast corner. Rows
-from the clock tree on carry the flow's reading, with the scan controls free;
-sign-off runs carry the tool's own figures per mode.
+from the clock tree on carry the flow's reading, with the scan controls free, except
+that from run F1 on the ECO and the final report read sign-off's modes in sessions of
+their own. Sign-off runs carry the tool's own figures per mode. The DRC column of a
+run that stopped at the ECO counts the router's violations.
 
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
 Run    Level       Stage reached     WNS (ns)     TNS (ns)    Hold      Overflow  DRC    Cell area um2   Record
@@ -42,4 +44,10 @@ T5     skathi_bcr  full sign-off     +0.218       0.000       +0.022    0       
 T6     skathi_bcr  full sign-off     +0.243       0.000       +0.079    0         0      311,293         t6_top_input_hold.rst
 R7     bcr_quad    make signoff      +0.077       0.000       +0.087    0         0      740,920         r7_t7_make_signoff.rst
 T7     skathi_bcr  make signoff      +0.243       0.000       +0.079    0         0      311,293         r7_t7_make_signoff.rst
+F1     bcr_quad    flow reading      +0.077       0.000       +0.087    n/a       n/a    n/a             f1_flow_reading.rst
+F1     skathi_bcr  flow reading      +0.243       0.000       +0.079    n/a       n/a    n/a             f1_flow_reading.rst
+B4     both        RTL mutants       n/a          n/a         n/a       n/a       n/a    n/a             b4_mutants_and_loop_runs.rst
+R8     bcr_quad    ECO               -0.019       -0.019      +0.094    0         26     n/a             r8_t8_trial.rst
+T8     skathi_bcr  global route      -0.091       n/a         +0.051    0         no     n/a             r8_t8_trial.rst
+C3     bcr_quad    clock-tree check  n/a          n/a         n/a       n/a       n/a    n/a             c3_clock_tree_extracted.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
