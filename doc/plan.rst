@@ -292,11 +292,12 @@ clock pins about 1.0 ns ahead of the logic:
 
 ``A_BM`` is tied high, because every write stores the whole record. The advance is
 built with the clock tree. The SRAM clock pins are kept off the register tree and
-hang on one sg13g2_buf_16 in the middle of the partition, driven straight from the
-port, while the register tree has eight or nine levels of buffers. Run C1 measured
-1.04 ns at the slow corner (SRAM pins at 0.59 ns, register mean 1.63 ns) and
-0.46 ns at the fast corner, where hold repair adds the buffers that the smaller
-advance leaves.
+hang on one sg13g2_buf_16 in the middle of the partition, driven from the port
+through one sg13g2_buf_8, while the register tree has eight or nine levels of
+buffers. Without the buf_8 the routed advance came to 1.15 to 1.20 ns, at the edge
+of the 0.8 to 1.2 ns band (run C3). With it, run R9 reads 1.08 ns at the slow corner
+and 0.44 ns at the fast corner on extracted wires, where hold repair adds the buffers
+that the smaller advance leaves.
 
 Modes, scan and clock gating
 ----------------------------
