@@ -50,4 +50,6 @@ B4     both        RTL mutants       n/a          n/a         n/a       n/a     
 R8     bcr_quad    ECO               -0.019       -0.019      +0.094    0         26     n/a             r8_t8_trial.rst
 T8     skathi_bcr  global route      -0.091       n/a         +0.051    0         no     n/a             r8_t8_trial.rst
 C3     bcr_quad    clock-tree check  n/a          n/a         n/a       n/a       n/a    n/a             c3_clock_tree_extracted.rst
+R9     bcr_quad    make signoff      +0.117       0.000       +0.093    0         0      741,409         r9_t9_make_signoff.rst
+T9     skathi_bcr  make signoff      +0.157       0.000       +0.088    0         0      310,212         r9_t9_make_signoff.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

@@ -3,33 +3,33 @@ bcr_quad,bench_burst_spacing_cycles,2
 bcr_quad,bench_cycles,6202
 bcr_quad,bench_edges_per_cycle,128
 bcr_quad,bench_log_updates_per_burst,1
-bcr_quad,cell_area_um2,740917
+bcr_quad,cell_area_um2,741409
 bcr_quad,core_area_um2,1.98224e+06
 bcr_quad,die_area_um2,2.00693e+06
 bcr_quad,excepted_endpoints,6872
 bcr_quad,exceptions,7
-bcr_quad,hold_slack_ns,0.087157
+bcr_quad,hold_slack_ns,0.093129
 bcr_quad,max_delays_ns,8
 bcr_quad,period_ns,8.695
-bcr_quad,power_mw,33.9746
-bcr_quad,setup_slack_ns,0.076902
-bcr_quad,synth_cells,46158
+bcr_quad,power_mw,33.7762
+bcr_quad,setup_slack_ns,0.11722
+bcr_quad,synth_cells,46136
 bcr_quad,timed_endpoints,26497
-bcr_quad,wire_length_um,3.78528e+06
+bcr_quad,wire_length_um,3.77473e+06
 skathi_bcr,bench_burst_spacing_cycles,2
 skathi_bcr,bench_cycles,6202
 skathi_bcr,bench_edges_per_cycle,128
 skathi_bcr,bench_log_updates_per_burst,1
-skathi_bcr,cell_area_um2,311293
+skathi_bcr,cell_area_um2,310212
 skathi_bcr,core_area_um2,1.03475e+07
 skathi_bcr,die_area_um2,1.04028e+07
 skathi_bcr,excepted_endpoints,4466
 skathi_bcr,exceptions,10
-skathi_bcr,hold_slack_ns,0.079143
+skathi_bcr,hold_slack_ns,0.087894
 skathi_bcr,max_delays_ns,8
 skathi_bcr,period_ns,8.695
-skathi_bcr,power_mw,146.935
-skathi_bcr,setup_slack_ns,0.242953
+skathi_bcr,power_mw,146.084
+skathi_bcr,setup_slack_ns,0.156522
 skathi_bcr,synth_cells,13116
 skathi_bcr,timed_endpoints,18176
-skathi_bcr,wire_length_um,1.44432e+06
+skathi_bcr,wire_length_um,1.44047e+06

@@ -11,14 +11,16 @@ four 512x64 SRAMs each) and the top level `skathi_bcr`.
 
 ![skathi_bcr routed](doc/images/skathi_bcr_routed.png)
 
-The picture shows `skathi_bcr` after detailed routing (run T6 in runs/): the four
+The picture shows `skathi_bcr` after detailed routing (run T9 in runs/): the four
 partitions in the south, with the clock branches and the feeds to the south partitions
 in the channels, and the top-level units in the north strip.
 
-**Status: signed off.** `make signoff` from a clean checkout (commit e031daa, run R7
-and T7) rebuilt both levels to GDS in 171 minutes, `signoff` gave SIGNOFF PASS on
-`bcr_quad` and on `skathi_bcr`, and the project's own scripts passed, flat timing across
-the hierarchy included. signoff/pending is empty.
+**Status: not signed off.** `make signoff` from a clean clone of commit 3696f90 (moved
+to cfe4187 before its top-level stages, run R9 and T9) gave SIGNOFF PASS on `bcr_quad`
+and on `skathi_bcr`, with the lock compared and the `die_area_um2` goals met, and every
+own script passed but one: flat timing across the hierarchy misses setup by 0.055 ns
+on the lane-phase cascade into the skew unit, which the top's sign-off reads at
++0.157 ns through the partitions' timing views. signoff/pending lists it.
 
 ## Targets and results
 
@@ -33,30 +35,37 @@ command's, with extracted wires.
 | Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 |
 | Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 |
 | Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 |
-| Core clock, slow corner | 8.695 ns | `bcr_quad` setup +0.077 ns, output budgets +0.153 ns; `skathi_bcr` +0.243 ns; flat +0.077 ns | R6, T6 |
-| Hold, fast corner | met | `bcr_quad` +0.087 ns; `skathi_bcr` +0.079 ns; flat +0.079 ns | R6, T6 |
-| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1, 53.6% routed | R6 |
-| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1 | T6 |
-| Channels | at most 25 um | 20.16 um | T6 |
-| SRAM clock advance | about 1.0 ns | 1.080 to 1.084 ns (slow corner) | R6 |
-| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.253 ns slow, 0.161 ns fast; `skathi_bcr` 0.268 ns slow, 0.212 ns fast | R6, T6 |
-| Partition size | 17,000 cells planned | 43,105 cells synthesized | S1 |
-| Top size | 13,000 cells planned | 11,974 cells synthesized | T1 |
-| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R6, T6 |
-| Reset, four-state | no control output unknown | pass (`make reset-sim`) | R6 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | R6 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` 96.7% and 90%; `bcr_quad` 93.3% and 80% | T5, R6 |
+| Core clock, slow corner | 8.695 ns | `bcr_quad` setup +0.117 ns; `skathi_bcr` +0.157 ns; flat **-0.055 ns** (miss) | R9, T9 |
+| Hold, fast corner | met | `bcr_quad` +0.093 ns; `skathi_bcr` +0.088 ns; flat +0.088 ns | R9, T9 |
+| Flow's reading against sign-off | within 20 ps (own target) | equal to the printed digit at both levels, modes and corners | F1, R9, T9 |
+| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1, 53.7% routed; die 2.007 mm2 (goal at most 2.03) | R9 |
+| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1; die 10.403 mm2 (goal at most 10.5) | T9 |
+| Channels | at most 25 um | 20.16 um | T9 |
+| SRAM clock advance | about 1.0 ns | 1.081 to 1.085 ns (slow corner, extracted) | R9 |
+| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.294 ns slow, 0.102 ns fast; `skathi_bcr` 0.211 ns slow, 0.111 ns fast (extracted) | R9, T9 |
+| SRAM read-data load | 64 fF (PDK) | 57.45 fF worst (`A_DOUT[30]`, slow corner) | R9 |
+| Loop gains at reset | stable with margin | `kp` 6, `ki` 12: 7.9 dB gain margin, largest root 0.945 (`doc/loop_gains.py`) | B4 |
+| Loop operating range | stated as a condition of use | 488 ppm, edges 16 u to 239 u between relocks; bench runs `loop_hold`, `loop_edge`, `loop_beyond` pass | B4 |
+| Partition size | 17,000 cells planned | 46,136 cells synthesized, 53,900 placed | R9 |
+| Top size | 13,000 cells planned | 13,116 cells synthesized, 18,809 placed | T9 |
+| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R9, T9 |
+| Reset, four-state | no control output unknown | pass (`make reset-sim`) | R9 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | R9, T9 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` 100% and 100%; `bcr_quad` 93.3% and 80% | R9, T9 |
 | Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.07% VDD, 0.13% VSS; `skathi_bcr` 0.69% VDD, 0.07% VSS | R6, T6 |
-| Detailed routing | clean | 0 violations and 0 antenna nets at both levels | R6, T6 |
-| DRC and LVS | clean | 0 markers from 862 rules of the kit's deck and LVS clean at both levels | R6, T6 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.08% VDD, 0.18% VSS; `skathi_bcr` 0.68% VDD, 0.06% VSS | R9, T9 |
+| Detailed routing | clean | 0 violations and 0 antenna nets at both levels | R9, T9 |
+| DRC and LVS | clean | 0 markers from 862 rules of the kit's deck and LVS clean at both levels | R9, T9 |
 
 ## RTL freeze
 
-The RTL is frozen at commit ddc40b0, the last change to rtl/ (the skew unit registers
-the lane-phase differences before its compares). Every later run builds that RTL, and
-a change to it from here on is an ECO: a patch in eco/ that make applies to a copy, with
-a sign-off configuration of its own.
+The RTL is frozen at commit 4eff49b. Its only change after the first freeze (ddc40b0,
+the skew unit registers the lane-phase differences before its compares) sets the
+loop gains' reset values to `kp` 6 and `ki` 12. A linear analysis of the loop put the
+earlier pair (5 and 11) at 1.9 dB of gain margin, where 6 and 12 leave 7.9 dB (plan,
+"Limits of the loop"), and a block is brought up on its reset values. Every run from
+R8 on builds that RTL. A change to it from here on is an ECO: a patch in eco/ that
+make applies to a copy, with a sign-off configuration of its own.
 
 | Level | Outline | Area | Run |
 |---|---|---|---|
@@ -82,7 +91,7 @@ The project needs these tools, all installed on the build machine:
 | Command | Does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage of the top, coverage of the partition, the prefetch proof, the reset simulation, `bcr_quad` through placement with the flow checks, the floorplan check, the self-tests of the own checks, and `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary. From a clean checkout it took 171 minutes at commit e031daa and passed every step (run R7 and T7) |
+| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary. From a clean checkout it took 171 minutes at commit e031daa and passed every step (run R7 and T7). In run R9 and T9 the flows took 41 and 19 minutes, and the pass that judged them took 75 minutes and passed 12 of 13 steps, flat timing failing |
 | `make quad-STAGE`, `make top-STAGE` | One flow stage of a level and the stages before it that changed (`make help` lists them) |
 | `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC of both levels |
 | `make bench` | Builds and runs every testbench run with Verilator |
