@@ -34,9 +34,9 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $level_dir/congestion_design.rpt
 
-# The repairs run inside an incremental route: removing a rebuffer chain
-# destroys nets that the router has not seen, and outside it that crashed the
-# router (signal 11 in GlobalRouter::removeNet, top level, run T8).
+# The repairs run inside an incremental route, as in runs R9 and T9. It was
+# meant to stop a crash of the router on removing rebuffer chains at the top
+# (run T8) and did not. The top's route preparation avoids that removal.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_setup $setup_margin
