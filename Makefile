@@ -53,6 +53,22 @@ ci-flow:
 .PHONY: views
 views: quad-gds quad-final_report quad-abstract top-gds top-final_report
 
+# no instance of the withdrawn macro in any netlist that make builds
+.PHONY: find-withdrawn find-withdrawn-selftest
+find-withdrawn:
+	scripts/find_withdrawn.sh
+
+# the new log passes, and the old one and a missing netlist fail
+find-withdrawn-selftest:
+	mkdir -p build/find_withdrawn
+	scripts/find_withdrawn.sh tests/cases/withdrawn/log_new.v
+	! scripts/find_withdrawn.sh tests/cases/withdrawn/log_new.v tests/cases/withdrawn/log_old.v \
+	  tests/cases/withdrawn/absent.v > build/find_withdrawn/bad.txt
+	cat build/find_withdrawn/bad.txt
+	grep -q "MISS tests/cases/withdrawn/log_old.v: 1 instances of RM_IHPSG13_1P_1024x64_c2_bm_bist" build/find_withdrawn/bad.txt
+	grep -q "MISS tests/cases/withdrawn/absent.v: missing or empty" build/find_withdrawn/bad.txt
+	@echo "find-withdrawn-selftest: 2 passed, 0 failed"
+
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
 # ---------------------------------------------------------------------------
