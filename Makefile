@@ -69,6 +69,36 @@ find-withdrawn-selftest:
 	grep -q "MISS tests/cases/withdrawn/absent.v: missing or empty" build/find_withdrawn/bad.txt
 	@echo "find-withdrawn-selftest: 2 passed, 0 failed"
 
+# pin orders for the neighbours, from the top's routed DEF
+PIN_ORDERS_SELFTEST ?= build/pin_orders_selftest
+PIN_ORDERS_BAD = cp -r $(PIN_ORDERS_SELFTEST)/good $(PIN_ORDERS_SELFTEST)/$(1) && ! python3 scripts/pin_orders.py --def $(PIN_ORDERS_SELFTEST)/$(1).def --out $(PIN_ORDERS_SELFTEST)/$(1) \
+  > $(PIN_ORDERS_SELFTEST)/$(1).txt && grep -q $(2) $(PIN_ORDERS_SELFTEST)/$(1).txt && test ! -e $(PIN_ORDERS_SELFTEST)/$(1)/west.csv
+
+.PHONY: pin-orders pin-orders-selftest
+pin-orders: DEF ?= build/skathi_bcr/final.def
+pin-orders: OUT ?= build/pin_orders
+pin-orders:
+	python3 scripts/pin_orders.py --def $(DEF) --out $(OUT)
+
+# the whole case passes twice with equal bytes; each bad one fails on its fault
+# and removes the pin orders that an earlier run left in its folder
+pin-orders-selftest:
+	rm -rf $(PIN_ORDERS_SELFTEST)
+	for case in good north south inside shapeless unparsed missing nopins; do \
+	  python3 tests/cases/pins/build_case.py $$case --out $(PIN_ORDERS_SELFTEST) || exit 1; done
+	python3 scripts/pin_orders.py --def $(PIN_ORDERS_SELFTEST)/good.def --out $(PIN_ORDERS_SELFTEST)/good
+	python3 scripts/pin_orders.py --def $(PIN_ORDERS_SELFTEST)/good.def --out $(PIN_ORDERS_SELFTEST)/again
+	diff -r $(PIN_ORDERS_SELFTEST)/good $(PIN_ORDERS_SELFTEST)/again
+	grep -q "^ts_fine_time\[1023\],input,west,Metal5,240.000,0.300,15,63$$" $(PIN_ORDERS_SELFTEST)/good/west.csv
+	$(call PIN_ORDERS_BAD,north,"ERROR ts_edge_mask\[1\] is on the north edge but west.csv")
+	$(call PIN_ORDERS_BAD,south,"ERROR scan_in\[0\] is on the south edge")
+	$(call PIN_ORDERS_BAD,inside,"ERROR log_valid is not on the die's edge")
+	$(call PIN_ORDERS_BAD,shapeless,"ERROR rec_lock\[3\] has no shape")
+	$(call PIN_ORDERS_BAD,unparsed,"ERROR unparsed PINS entry for clk at '+ WEIGHT'")
+	$(call PIN_ORDERS_BAD,missing,"ERROR rec_phase has 175 of 176 bits")
+	$(call PIN_ORDERS_BAD,nopins,"ERROR .*nopins.def has no PINS section")
+	@echo "pin-orders-selftest: 8 passed, 0 failed"
+
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets
 # ---------------------------------------------------------------------------

@@ -130,3 +130,8 @@ reason = "scan flops and chains are stitched in the flow after floorplan; the RT
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches added by the scan stage, RESET_B tied high"
+
+# pin orders handed to the neighbours, rebuilt from the routed DEF by make pin-orders
+[[rebuilt]]
+committed = "pins/*.csv"
+built = "build/pin_orders/*.csv"
