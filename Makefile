@@ -49,9 +49,55 @@ top-place: top-detail_place
 ci-flow:
 	$(FLOW_RUN) bcr_quad global_place
 
-# hand-off views of both levels
-.PHONY: views
+# hand-off views of both levels in build/views
+.PHONY: views views-selftest
 views: quad-gds quad-final_report quad-abstract top-gds top-final_report
+	for level in bcr_quad skathi_bcr; do \
+	  LEVEL=$$level LEVEL_DIR=$(CURDIR)/build/$$level BUILD_DIR=$(CURDIR)/build FLOW_DIR=$(CURDIR)/flow \
+	  KIT_DIR=$(CURDIR)/build/kit/ihp-sg13g2 STAGE=views TMPDIR=/tmp QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/views.tcl > build/$$level/views.log 2>&1 \
+	  || { tail -n 20 build/$$level/views.log; exit 1; }; \
+	  grep -E "^(sdc|lef|lib|stage) " build/$$level/views.log; done
+
+# a LEF without antenna data and a Liberty without capacitance limits must fail
+views-selftest:
+	mkdir -p build/views_selftest
+	sed '/ANTENNAGATEAREA/d' build/views/bcr_quad/bcr_quad.lef > build/views_selftest/bcr_quad.lef
+	! openroad -python -exit flow/scripts/pin_views.py check-lef build/kit/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  build/views_selftest/bcr_quad.lef build/bcr_quad/views_ports.txt > build/views_selftest/lef.txt
+	grep -q "MISS lef: input clk has no ANTENNAGATEAREA" build/views_selftest/lef.txt
+	sed '/max_capacitance/d' build/views/skathi_bcr/skathi_bcr_fast.lib > build/views_selftest/top_fast.lib
+	! python3 flow/scripts/pin_views.py check-lib build/views_selftest/top_fast.lib \
+	  build/skathi_bcr/views_ports.txt build/skathi_bcr/views_ports.txt > build/views_selftest/lib.txt
+	grep -q "MISS lib: output log_data\[0\] has no max_capacitance" build/views_selftest/lib.txt
+	@echo "views-selftest: 2 passed, 0 failed"
+
+# each level's ports timed by its Liberty and by its netlist with SPEF
+VIEWS_SELFTEST = build/check_views_selftest
+VIEWS_STA = sta -no_init -exit scripts/check_views.tcl
+VIEWS_CASE = LEVEL=bcr_quad SDC=tests/cases/views/case.sdc
+
+.PHONY: check-views check-views-selftest
+check-views: LEVEL ?= bcr_quad
+check-views:
+	LEVEL=$(LEVEL) WORK=build/check_views/$(LEVEL) $(VIEWS_STA)
+
+# the good case passes, and a late arc, a missing pin and a missing SPEF fail
+check-views-selftest:
+	rm -rf $(VIEWS_SELFTEST)
+	mkdir -p $(VIEWS_SELFTEST)
+	OUT=$(VIEWS_SELFTEST) sta -no_init -exit tests/cases/views/build_case.tcl > $(VIEWS_SELFTEST)/build.log
+	$(VIEWS_CASE) VIEWS=$(VIEWS_SELFTEST)/good WORK=$(VIEWS_SELFTEST)/run_good $(VIEWS_STA)
+	! $(VIEWS_CASE) VIEWS=$(VIEWS_SELFTEST)/late_arc WORK=$(VIEWS_SELFTEST)/run_late_arc $(VIEWS_STA) > $(VIEWS_SELFTEST)/late_arc.txt
+	cat $(VIEWS_SELFTEST)/late_arc.txt
+	grep -q "MISS difference: slow: 1 of 5 ports beyond 0.020 ns, worst data_out max +0.05" $(VIEWS_SELFTEST)/late_arc.txt
+	! $(VIEWS_CASE) VIEWS=$(VIEWS_SELFTEST)/no_pin WORK=$(VIEWS_SELFTEST)/run_no_pin $(VIEWS_STA) > $(VIEWS_SELFTEST)/no_pin.txt
+	cat $(VIEWS_SELFTEST)/no_pin.txt
+	grep -q "MISS missing: slow: 1 port of the netlist not in the view: thru_out" $(VIEWS_SELFTEST)/no_pin.txt
+	! $(VIEWS_CASE) VIEWS=$(VIEWS_SELFTEST)/no_spef WORK=$(VIEWS_SELFTEST)/run_no_spef $(VIEWS_STA) > $(VIEWS_SELFTEST)/no_spef.txt
+	cat $(VIEWS_SELFTEST)/no_spef.txt
+	grep -q "MISS inputs: $(VIEWS_SELFTEST)/no_spef/bcr_quad_slow.spef is missing" $(VIEWS_SELFTEST)/no_spef.txt
+	@echo "check-views-selftest: 4 passed, 0 failed"
 
 # no instance of the withdrawn macro in any netlist that make builds
 .PHONY: find-withdrawn find-withdrawn-selftest
@@ -315,13 +361,15 @@ reset-sim-selftest:
 # ---------------------------------------------------------------------------
 # Every level from synthesis to GDS and its views, then the sign-off command on
 # the partition and the top, then the project's own scripts. The partition's
-# sign-off runs beside the top's flow, which needs only the partition's views.
-# Each step runs even when an earlier one failed, and the summary counts them.
+# sign-off runs beside the top's flow, the views and the pin orders, which need
+# only the partition's views. Each step runs even when an earlier one failed,
+# and the summary counts them. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_DIR = build/signoff_all
 QUAD_CORES ?= 14
 TOP_CORES ?= 8
 QUAD_SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_CORES ?= 14
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -335,10 +383,16 @@ signoff:
 	  echo "signoff $$name: $$result in $$minutes min"; \
 	  if [ $$result = FAIL ]; then tail -n 20 $(SIGNOFF_DIR)/$$name.log; else tail -n 1 $(SIGNOFF_DIR)/$$name.log; fi; }; \
 	step quad-flow $(MAKE) quad-gds quad-final_report quad-abstract NUM_CORES=$(QUAD_CORES); \
-	step quad-signoff signoff run signoff/bcr_quad.toml --record -j $(QUAD_SIGNOFF_CORES) & \
+	step quad-signoff signoff run signoff/bcr_quad.toml --record $(SIGNOFF_FLAGS) -j $(QUAD_SIGNOFF_CORES) & \
 	step top-flow $(MAKE) top-gds top-final_report NUM_CORES=$(TOP_CORES); \
+	step views $(MAKE) views NUM_CORES=$(TOP_CORES); \
+	step views-selftest $(MAKE) views-selftest; \
+	step pin-orders $(MAKE) pin-orders; \
 	wait; \
-	step top-signoff signoff run signoff/skathi_bcr.toml --record -j $(TOP_SIGNOFF_CORES); \
+	step top-signoff signoff run signoff/skathi_bcr.toml --record $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_CORES); \
+	step quad-view-check $(MAKE) check-views LEVEL=bcr_quad; \
+	step top-view-check $(MAKE) check-views LEVEL=skathi_bcr; \
+	step find-withdrawn $(MAKE) find-withdrawn; \
 	step quad-floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=bcr_quad FLOORPLAN_ODB=build/bcr_quad/final.odb; \
 	step top-floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=skathi_bcr FLOORPLAN_ODB=build/skathi_bcr/final.odb; \
 	step quad-clock-tree $(MAKE) check-clock-tree LEVEL=bcr_quad CLOCK_TREE_ODB=build/bcr_quad/final.odb; \
@@ -379,6 +433,9 @@ ci:
 	step floorplan-selftest $(MAKE) check-floorplan-selftest; \
 	step clock-tree-selftest $(MAKE) check-clock-tree-selftest; \
 	step flat-timing-selftest $(MAKE) flat-timing-selftest; \
+	step find-withdrawn-selftest $(MAKE) find-withdrawn-selftest; \
+	step pin-orders-selftest $(MAKE) pin-orders-selftest; \
+	step check-views-selftest $(MAKE) check-views-selftest; \
 	step early-quad signoff run signoff/bcr_quad.toml --early build/bcr_quad/detail_place.odb --out build/signoff/ci_early_quad; \
 	step top-synth $(MAKE) quad-abstract top-synth ABSTRACT_SOURCE=detail_place; \
 	step early-top signoff run signoff/skathi_bcr.toml --early build/skathi_bcr/synth.v --out build/signoff/ci_early_top; \

@@ -83,7 +83,7 @@ def stages(level):
         # at placement, takes them from the placed one (ABSTRACT_SOURCE).
         source = os.environ.get("ABSTRACT_SOURCE", "final")
         abstract = openroad_stage(level, "abstract.tcl")
-        abstract["files"] += [os.path.join(SCRIPTS, "abstract_lib.tcl"), os.path.join(SCRIPTS, "scale_spef.py")]
+        abstract["files"] += [os.path.join(SCRIPTS, name) for name in ("abstract_lib.tcl", "scale_spef.py", "pin_views.py", "readings.tcl")]
         abstract["source"] = source
         plan.append(("abstract", source, abstract))
     return plan

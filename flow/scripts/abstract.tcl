@@ -15,6 +15,8 @@ set_routing_layers -signal $signal_layers
 set abstract_dir $level_dir/abstract
 file mkdir $abstract_dir
 write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+exec openroad -python -exit $flow_dir/scripts/pin_views.py antenna $level_dir/$::env(PREVIOUS_STAGE).odb \
+  $abstract_dir/$level.lef >@ stdout 2>@ stderr
 
 # one session for each corner's timing view
 foreach corner { slow typ fast } {
