@@ -1,0 +1,351 @@
+Skathi-BCR integration notes
+============================
+
+Skathi-BCR reaches the chip as one hard block, ``skathi_bcr``. Inside it the four
+``bcr_quad`` partitions sit in a 2 x 2 array in the south, and the top-level units
+(burst windows, skew unit, log readout and register ring node) in a strip along the
+north edge. The chip places the top's abstract and times the top's Liberty views, so the
+partitions never appear at the chip level. The figures below come from the ``make
+signoff`` run R9 (``bcr_quad``) and T9 (``skathi_bcr``), and each names the output it was
+read from. Ports, latencies and registers are defined in the Skathi-BCR interface
+document.
+
+Outline and pins
+----------------
+
+The block is 4077.12 x 2551.50 um, an aspect of 1.60:1 and a die of 10.403 mm2 (T9,
+sign-off report). It is built in R0 and is placed that way, with the time-to-digital
+front end to its west and the DQ capture block to its east. No other orientation was
+checked. The south edge carries no pins.
+
+=====  =================================================  =====  ==================  ======================
+Edge   Ports                                              Pins   Layers              Span (um)
+=====  =================================================  =====  ==================  ======================
+west   ``ts_edge_mask``, ``ts_fine_time``                 1,152  Metal3 and Metal5   y 255.78 to 1840.44
+east   ``rec_phase``, ``rec_period``, ``rec_edge_mask``,  528    Metal3 and Metal5   y 571.62 to 1840.44
+       ``rec_lock``
+north  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,  114    Metal2 and Metal4   x 1929.12 to 2146.08
+       ``ring_in``, ``ring_out``, ``seq_*``, ``log_*``,
+       ``scan_en``, ``test_mode``, ``scan_in[19:16]``,
+       ``scan_out``
+north  ``scan_in[7:0]``                                   8      Metal2 and Metal4   x 991.20 to 1004.64
+north  ``scan_in[15:8]``                                  8      Metal2 and Metal4   x 3014.88 to 3028.32
+=====  =================================================  =====  ==================  ======================
+
+Every pin is 0.30 um wide and 1.0 um deep (T9, final DEF). On the west and east edges
+each height carries two pins, one on Metal3 and one on Metal5, at a pitch of 1.68 um
+with wider gaps between some lanes. The north pins alternate between Metal2 and Metal4 at 1.92 um. A lane's
+72 timestamp pins lie at the heights of the partition pins that take them, and its
+recovered timing leaves at the heights where the partition drives it, so the wires to
+the partitions run straight. The lanes are therefore not in numeric order along the
+edges. For example, the lowest west pin is ``ts_fine_time[959]`` of lane 14.
+
+The pin orders for the neighbours are in pins/west.csv, pins/east.csv and
+pins/north.csv, which scripts/pin_orders.py generates from the routed DEF. They list
+every pin with its direction, layer, width and position along its edge from the die's
+south-west corner, and for the lane buses the lane and bit. The neighbours take their
+pin orders from these files and not from the tables here.
+
+The partition chains' ``scan_in[15:0]`` lie straight above the north partitions'
+scan inputs rather than in the middle of the edge. A south partition's chain passes its
+north neighbour's feedthrough before its first flip-flop, and the port budget leaves
+the top only about 0.2 ns for the strip (Skathi-BCR plan, "Block").
+
+Layers and routing over the block
+---------------------------------
+
+The partition routes signals on Metal2 to TopMetal1 and the top on Metal2 to
+TopMetal2, which is the last routing layer of the stack. No layer over the block is
+therefore free for the chip.
+
+=============  ==================================================================
+Layer          Use inside the block
+=============  ==================================================================
+Metal1         supply rails of both levels
+Metal2-Metal5  signals of both levels and the block's signal pins, and in the
+               partitions the Metal5 straps over the SRAMs
+TopMetal1      the partitions' supply straps, which are their supply pins, the
+               lane-phase pass-through of the partitions, the top's straps in the
+               strip, channels and margins, and top-level signals
+TopMetal2      the block's supply straps, which are its supply pins, and 7,883 um
+               of top-level signal wire (T9, sign-off report)
+=============  ==================================================================
+
+The chip routes around the outline and brings its supplies to the TopMetal2 straps.
+A chip wire across the block would need tracks kept free in the top's routing, and
+therefore a new top run.
+
+Power
+-----
+
+The block has one supply domain with the pins ``VDD`` and ``VSS``. Inside each
+partition the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are tied to ``VDD`` and
+``VSS``, so the SRAM arrays run on the core supply. The supply pins are the top's
+horizontal TopMetal2 straps (T9, final DEF). Heights are strap centres from the die's
+south edge.
+
+=====  =====  ==============================================  ========  ======================================
+Net    Width  Heights (um)                                    Pitch     Extent in x (um)
+=====  =====  ==============================================  ========  ======================================
+VDD    5.0    58.58 to 2477.78, 33 straps                     75.6 um   4.80 to 4072.32
+VDD    5.0    10.00, one strap in three pieces                          4.80 to 1115.70, 1567.10 to 3156.90,
+                                                                        3608.30 to 4064.10
+VSS    5.0    20.78 to 2515.58, 34 straps                     75.6 um   4.80 to 4072.32
+VSS    2.0    1032.90, one strap in three pieces                        17.30 to 1153.50, 1529.30 to 3194.70,
+                                                                        3570.50 to 4072.32
+=====  =====  ==============================================  ========  ======================================
+
+The straps end just inside the west and east edges, at the x shown. The chip's grid
+meets them there, or runs TopMetal2 straps of its own at the same heights across the
+edge. Under the straps the top has TopMetal1 straps (2.2 um wide, on the same pitch)
+where its cells sit, and it joins the partitions' TopMetal1 supply pins to TopMetal2
+where they cross.
+
+We share the 3% static drop of each rail between the partition and the top's grid as
+the table shows, because the drops add and the top's grid is thick metal only. The
+figures are of the 1.20 V typical supply (sign-off report of each level).
+
+================  ======  ===============  ===============
+Level             Budget  VDD              VSS
+================  ======  ===============  ===============
+bcr_quad (R9)     2.0%    0.08% (0.95 mV)  0.18% (2.12 mV)
+skathi_bcr (T9)   1.0%    0.68% (8.19 mV)  0.06% (0.75 mV)
+================  ======  ===============  ===============
+
+The top's worst VDD point is an input buffer on the west edge (``input7363`` at 8.61,
+597.07 um). Note that sign-off held both nets ideal over their TopMetal2 pin shapes,
+so the drop along the straps themselves, each about 4 mm long, and in the chip's grid
+is not in these figures. The block draws 146.1 mW at the typical corner on
+the testbench's workload run (T9), and one partition on its own draws 33.8 mW (R9).
+
+Clocks
+------
+
+``core_clk`` enters on ``clk`` at 115 MHz (8.695 ns). The pin feeds two things. One is
+the partitions' clock branches, four chains of sg13g2_buf_16 along the channels, all
+laid about 2,585 um long so that they arrive together. The other is the top's own tree,
+behind 16 sg13g2_buf_16 stages that delay it onto the partitions' registers (T9,
+clock-tree stage log). Insertion delays from the ``clk`` pin are given in ns, as the
+mean with the range in parentheses:
+
+==============================================  ======================  =====  ======================
+Point                                           Slow                    Typ    Fast
+==============================================  ======================  =====  ======================
+top's ``core_clk`` registers                    3.047 (2.955 to 3.166)  1.935  1.336 (1.295 to 1.406)
+partitions' ``clk`` pins                        1.347 to 1.414          n/m    0.602 to 0.631
+registers behind a partition's ``clk`` pin      1.686 (1.473 to 1.767)  1.048  0.692 (0.621 to 0.723)
+top's ``ring_clk`` registers                    0.905 (0.886 to 0.995)  0.563  0.376 (0.368 to 0.415)
+==============================================  ======================  =====  ======================
+
+The means at the top come from the T9 sign-off report, and the ranges and the
+partitions' pins from the T9 clock-tree check on extracted wires, which did not read
+the typical corner (n/m, not measured). The row behind a partition's pin is R9's
+clock-tree check, with the typical mean from R9's sign-off report.
+
+The port budgets count from the mean at the top's registers,
+because the partitions' registers are hidden behind their timing views. Flat, no
+insertion to the partitions' registers was reported. Adding the two partition rows
+gives only an estimate, because the partition's own figure was read with a
+sg13g2_buf_4 at its ``clk`` pin, while in the block a buf_16 branch drives it. The edge
+at that pin matters. The partition's abstract, which reads the pin with an ideal edge,
+puts the same registers at 1.443 ns slow, 0.907 ns typical and 0.612 ns fast (R9).
+
+The SDC drives every input, ``clk`` included, from an sg13g2_buf_4, and every figure
+here assumes that edge at the ``clk`` pin. The transition itself was not reported in
+R9/T9. A slower edge from the chip's clock tree adds to the insertion. The uncertainty
+is 0.3 ns for setup and 0.05 ns for hold on both clocks in both modes, with 5% on-chip
+variation on cells and wires.
+
+``ring_clk`` runs at 25 MHz (40 ns) and is asynchronous to ``clk``. Only the serial
+side of the register ring node and its synchronizers run on it. Every crossing between
+the clocks passes a two-flop synchronizer or is data held stable behind a synchronized
+handshake. The SDC bounds those paths to 8.0 ns with clock latency ignored and cuts
+their hold, so the chip needs no phase relation between the two clocks.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both active low.
+Either can be asserted at any time, also without a clock. Each is released through a
+two-flop synchronizer of its own domain, so the domain leaves reset at the second
+rising edge of its clock after the pin rises, and the clock must run for the release.
+The SDC bounds each reset pin to the registers with a maximum delay (see the port
+budgets) and cuts hold, and sign-off checks recovery and removal from the
+synchronizers' outputs. In test mode the synchronizers are bypassed, and the tester
+holds both resets high while it shifts.
+
+Note that ``rst_n`` reaches five synchronizers, the top's and one in each partition. A
+release close to a ``clk`` edge can let them resolve on different edges, which would
+release a partition one cycle apart from the top. We have not studied whether that
+matters, and a release of ``rst_n`` timed away from the ``clk`` edge avoids the
+question.
+
+Scan
+----
+
+In shift, ``scan_en`` and ``test_mode`` are held high and both clocks run at 50 ns
+(20 MHz). The functional mode holds both low. Every flip-flop is a scan flip-flop, and
+chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Every chain ends on an
+sg13g2_dllrq_1 lockup latch that is open while its clock is low, and further latches
+sit where a chain changes clock branch. A chain of N flip-flops shows the bit from
+``scan_in`` on ``scan_out`` after N rising edges, half a cycle after the last of them,
+so the tester samples ``scan_out`` before the next rising edge. The lengths come from
+scan_chains.txt of both levels, and every chain shifted on the final netlists in the
+shift simulation of R9 and T9.
+
+=====  ===========================================  ==========  =======  ========
+Chain  Runs through                                 Flip-flops  Latches  Clock
+=====  ===========================================  ==========  =======  ========
+0      ``u_quad_nw`` chain 0                        1,111       1        core_clk
+1      ``u_quad_nw`` chain 1                        1,110       1        core_clk
+2      ``u_quad_nw`` chain 2                        1,111       1        core_clk
+3      ``u_quad_nw`` chain 3                        1,110       5        core_clk
+4      ``u_quad_sw`` chain 0, via ``u_quad_nw``     1,111       1        core_clk
+5      ``u_quad_sw`` chain 1, via ``u_quad_nw``     1,110       1        core_clk
+6      ``u_quad_sw`` chain 2, via ``u_quad_nw``     1,111       1        core_clk
+7      ``u_quad_sw`` chain 3, via ``u_quad_nw``     1,110       5        core_clk
+8      ``u_quad_ne`` chain 0                        1,111       1        core_clk
+9      ``u_quad_ne`` chain 1                        1,110       1        core_clk
+10     ``u_quad_ne`` chain 2                        1,111       1        core_clk
+11     ``u_quad_ne`` chain 3                        1,110       5        core_clk
+12     ``u_quad_se`` chain 0, via ``u_quad_ne``     1,111       1        core_clk
+13     ``u_quad_se`` chain 1, via ``u_quad_ne``     1,110       1        core_clk
+14     ``u_quad_se`` chain 2, via ``u_quad_ne``     1,111       1        core_clk
+15     ``u_quad_se`` chain 3, via ``u_quad_ne``     1,110       5        core_clk
+16     top                                          799         1        core_clk
+17     top                                          799         3        core_clk
+18     top                                          799         7        core_clk
+19     top                                          72          1        ring_clk
+=====  ===========================================  ==========  =======  ========
+
+A south partition's chain passes its north neighbour without a register in either
+direction, so the "via" chains are as long as the partition's own. The longest chain
+sets the number of shift cycles per load.
+
+Port budgets
+------------
+
+An input's budget is the latest arrival at its pin after the clock edge, and an
+output's budget is the time that the outside needs before the next edge. Both count
+from the mean clock arrival at the top's registers, and the earliest arrival and the
+output hold are 0.0 ns for every port with a budget. Every port was signed off with an sg13g2_buf_4
+driver and a 10 fF load. For example, a timestamp bit at the slow corner may reach
+its pin up to 6.547 ns after the edge at ``clk``, which is its budget added to the mean
+arrival at the top's registers.
+
+=========================================  ===  ==========  ==========  ========
+Ports                                      Dir  func (ns)   shift (ns)  Clock
+=========================================  ===  ==========  ==========  ========
+``ts_edge_mask``, ``ts_fine_time``         in   3.5         3.5         core_clk
+``rec_*``                                  out  4.0         4.0         core_clk
+``seq_*``, ``log_ready``                   in   4.5         4.5         core_clk
+``log_data``, ``log_valid``                out  4.5         4.5         core_clk
+``ring_in``                                in   20.0        20.0        ring_clk
+``ring_out``                               out  20.0        20.0        ring_clk
+``scan_in[18:0]``                          in   4.5         10.0        core_clk
+``scan_in[19]``                            in   4.5         10.0        ring_clk
+``scan_out[18:0]``                         out  1.0         10.0        core_clk
+``scan_out[19]``                           out  1.0         10.0        ring_clk
+``scan_en``, ``test_mode``                 in   held 0      held 1
+``rst_n``, ``ring_rst_n``                  in   8.0 max     8.0 max     none
+=========================================  ===  ==========  ==========  ========
+
+The functional budget of ``scan_out`` is the one that a launch half a cycle late meets,
+and only shift uses those pins. Sign-off holds ``scan_en`` and ``test_mode`` by case
+analysis, so the chip must keep them static within a mode. The flow's own reading
+leaves them free with a budget of 1.5 ns, so that their paths are repaired, but no mode
+times a change between func and shift.
+
+Views and corners
+-----------------
+
+``make views`` writes the hand-off views of both levels into build/views/skathi_bcr/
+and build/views/bcr_quad/. The partition's views serve flat timing and reviews.
+
+=========================  =============================================================
+View                       Use
+=========================  =============================================================
+GDS                        merge into the chip's layout
+LEF with antenna data      placement, the chip's routing to the pins, antenna checks
+Liberty, slow, typ, fast   the chip's timing of the block's ports
+Verilog netlist            the chip netlist, LVS, gate-level simulation
+SPEF per corner            flat timing with the netlist
+SDC per mode               the block's budgets in func and shift
+DEF                        pin and strap positions, and the pin order files
+=========================  =============================================================
+
+``make flat-timing`` times both levels' final netlists and per-corner parasitics from
+the sign-off runs flat, in func and shift at the slow and fast corners.
+
+Run R9/T9 predates the hand-off folders. It left the GDS, netlist, DEF and nominal SPEF
+of each level in its build folder, the partition's LEF and Liberty in the partition's
+abstract, and the per-corner SPEF in the sign-off outputs. No run has written or checked
+the top's LEF and Liberty yet. The partition's LEF of R9 carries no antenna gate area,
+so the top's antenna check passed over the partition inputs (T9 sign-off note), and
+each partition input has an antenna diode at its first load instead.
+
+======  ================  ================  ==============================================
+Corner  Standard cells    SRAM Liberty      Wires
+======  ================  ================  ==============================================
+slow    slow_1p08V_125C   slow_1p08V_125C   nominal extraction, capacitance times 1.12
+typ     typ_1p20V_25C     typ_1p20V_25C     nominal extraction
+fast    fast_1p32V_m40C   fast_1p32V_m55C   nominal extraction, capacitance times 0.88
+======  ================  ================  ==============================================
+
+The kit's SRAM has no fast view at -40 C, so its -55 C view stands in at the fast
+corner. The kit's extraction rules are nominal only, and sign-off scales the
+capacitance by corner as shown. Slack at hand-off, in ns:
+
+=====================================  ==========  ==========  ===========  =========
+Reading                                func setup  func setup  shift setup  hold
+                                       slow        fast        slow         fast
+=====================================  ==========  ==========  ===========  =========
+``skathi_bcr`` sign-off (T9)           +0.157      +2.176      +4.102       +0.088
+flat, both levels (R9/T9)              -0.055      +2.070      +2.651       +0.088
+=====================================  ==========  ==========  ===========  =========
+
+Technology set-up
+-----------------
+
+Every flow stage reads a copy of the ihp-sg13g2 platform, which ``make kit`` writes with
+flow/setup_kit.sh. The script copies the installed ORFS platform to
+build/kit/ihp-sg13g2 (or to ``KIT_DIR`` when it is set) and leaves the installed one
+untouched. In the copy it does the following:
+
+- It deletes every file whose name contains ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, so
+  every view of the withdrawn macro is gone, and takes the macro out of the platform's
+  refresh script, which would otherwise copy it back from the PDK.
+- It stops with an error if any file of the copy still names the macro.
+- It restores the output capacitance limit of the SRAM Liberty files to the PDK's
+  0.064 pF. The platform's copies give 6.4e-14 in a library whose unit is the pF,
+  which stops repair_design (RSZ-0169).
+- It writes a stamp of the platform's files and of the script, and every stage compares
+  it with its own, so a changed kit reruns the stages.
+
+An integrator runs ``make kit`` once after installing or updating the platform, before
+any flow stage. ``make kit-withdrawn`` then synthesizes a design with one instance of
+the withdrawn macro on the copy and passes only if synthesis fails. In run K1 it failed
+with "unknown module" as it must. The chip's own flow needs the same care if it reads
+the platform directly.
+
+What was not checked
+--------------------
+
+- Flat timing misses setup at the slow corner in func (slack table above), with
+  0.157 ns of total negative slack. The path is the lane-phase cascade from ``u_quad_se``
+  through ``u_quad_ne``'s feedthrough into the skew unit. The top's sign-off passes the
+  same path through the partitions' timing views, so the views are about 0.21 ns kind
+  on this cascade. The partition's output buffers and output load were changed
+  after R9 to close it, and no run has built that change yet.
+- The stricter antenna deck was not run.
+- No chip-level timing was run. The ports were timed against the driver, load and
+  budgets above, not against the real neighbours.
+- The typical corner was not timed flat.
+- The drop was analysed static only, with ideal supplies on the TopMetal2 straps. No
+  dynamic drop and no electromigration check was run.
+- The top's LEF and Liberty, and the hand-off folders, were not written by any run.
+- The SDC of both levels sources a Tcl file of the sign-off tool for the mean clock
+  arrival, so a flow without that tool cannot read it as it stands.
+- No mode times scan capture (``test_mode`` high with ``scan_en`` low).
+- The split release of ``rst_n`` across its five synchronizers was not studied.
+- A second whole run from an empty build folder was not made after R9/T9.
