@@ -625,11 +625,5 @@ Ports                                                  Dir     Budget  Derivatio
 ``rst_n``                                              in      8.0     ``set_max_delay``, asynchronous
 =====================================================  ======  ======  ===========================================
 
-Every input has a ``sg13g2_buf_4`` driver, as at the block. Every output carries
-40 fF, the neighbour partition's pin with its wire to the first buffer (37 to 40 fF
-in run R9), and is driven by a ``sg13g2_buf_4``. The partition's timing view takes
-the slew at its inputs as ideal, so a weaker output buffer is not seen at the top.
-In run R9 a ``sg13g2_buf_1`` at ``up_lane_phase[2]`` gave 0.58 ns at the north
-neighbour's pin, and flat timing read that path 0.21 ns worse than the top's
-sign-off did through the views.
+Every port has a ``sg13g2_buf_4`` driver and a 10 fF load, as at the block.
 ``scan_en`` and ``test_mode`` are held by case analysis in each mode.

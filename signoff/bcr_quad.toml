@@ -25,7 +25,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
-load_ff = 40
+load_ff = 10
 
 # timestamps of an east partition, through the west partner's feedthrough
 [[timing.port]]

@@ -9,17 +9,7 @@ report_tns -digits 3
 # a buffer at every port, then slew, capacitance and the Liberty fanout limit
 # of 8, which builds the trees of the reset, the scan controls and the log's
 # record enables
-buffer_ports -inputs
-
-# The partition's output buffers are buf_4, because the neighbour's timing
-# view takes its input slew as ideal. A buf_1 at up_lane_phase[2] gave
-# 0.58 ns at the neighbour's pin, where flat timing read 0.21 ns worse than
-# the view (run R9).
-if { $level eq "bcr_quad" } {
-  buffer_ports -outputs -buffer_cell sg13g2_buf_4
-} else {
-  buffer_ports -outputs
-}
+buffer_ports -inputs -outputs
 source $flow_dir/scripts/feedthrough.tcl
 repair_design
 report_worst_slack -max -digits 3

@@ -37,7 +37,11 @@ set level_clock_branches clock_branches.tcl
 set branch_spacing 300
 
 # repair margins from the tree on
-set setup_margin 0.05
+# The partitions' timing views take their input slew as ideal, so the top
+# reads a path through a partition's feedthrough too early. On the lane-phase
+# cascade into the skew unit flat timing read 0.21 ns less than the views (run
+# R9), so the top repairs setup to 0.3 ns.
+set setup_margin 0.3
 set hold_margin 0.05
 
 # routing
