@@ -91,9 +91,12 @@ The project needs these tools, all installed on the build machine:
 | Command | Does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage of the top, coverage of the partition, the prefetch proof, the reset simulation, `bcr_quad` through placement with the flow checks, the floorplan check, the self-tests of the own checks, and `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels from synthesis to GDS with their views, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary. From a clean checkout it took 171 minutes at commit e031daa and passed every step (run R7 and T7). In run R9 and T9 the flows took 41 and 19 minutes, and the pass that judged them took 75 minutes and passed 12 of 13 steps, flat timing failing |
+| `make signoff` | Rebuilds both levels from synthesis to GDS, writes the hand-off views and the pin orders, runs `signoff` on `bcr_quad` and then `skathi_bcr`, and the own scripts below; each step is counted in the summary. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make quad-STAGE`, `make top-STAGE` | One flow stage of a level and the stages before it that changed (`make help` lists them) |
-| `make views` | GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC of both levels |
+| `make views` | The hand-off views of both levels in build/views (below) |
+| `make check-views LEVEL=...` | Times a level's ports by its Liberty and by its netlist with SPEF at each corner and compares them port by port |
+| `make pin-orders` | Writes the pin orders from the top's routed DEF into build/pin_orders |
+| `make find-withdrawn` | Searches the synthesized, final and hand-off netlists of both levels for the withdrawn macro |
 | `make bench` | Builds and runs every testbench run with Verilator |
 | `make scan-sim SCAN_LEVEL=...` | Shift simulation through every scan chain of a level's final netlist |
 | `make reset-sim` | Four-state Icarus simulation: no control output unknown after reset |
@@ -102,10 +105,22 @@ The project needs these tools, all installed on the build machine:
 | `make kit-withdrawn` | Shows that an instance of the withdrawn macro fails synthesis |
 | `make wire-delays` | The buffered-wire estimates that the partition budgets rest on |
 
-The views of a level are `build/LEVEL/final.gds`, `final.v`, `final.spef`, `final.sdc`
-and `final.def`; the partition's LEF and Liberty are in `build/bcr_quad/abstract/`.
 Every self-test of an own check (`make *-selftest`) runs it on a bad case that must
 fail.
+
+## Hand-off
+
+`make views` writes the views of each level into build/views/skathi_bcr/ and
+build/views/bcr_quad/: the GDS, the LEF abstract with antenna data on every signal pin,
+Liberty timing views at the slow, typical and fast corners with the limits of each
+pin's driver or loads, the Verilog netlist, the SPEF of each corner, the SDC of each
+mode (`func` and `shift`, resolved so that they need no file of ours) and the DEF.
+The chip places the top's LEF and times the top's Liberty. The pin orders for the
+neighbours are committed in pins/west.csv (time-to-digital front end), pins/east.csv
+(DQ capture block) and pins/north.csv, written by `make pin-orders` from the routed
+DEF, and sign-off compares them with the ones it rebuilds. The technology set-up
+script is flow/setup_kit.sh (`make kit`). doc/integration.rst gives the outline, power
+hook-up, clocks, resets, scan chains, port budgets and what was not checked.
 
 ## Documents
 
@@ -113,4 +128,5 @@ fail.
   update and its proof, clocks, resets, floorplan and the partition budgets.
 - doc/interface.rst: ports, latencies and registers, complete enough to verify from.
 - doc/design_review.rst: the faults found in the plan and what covers them.
+- doc/integration.rst: the notes for the chip team.
 - runs/: the table of runs and a record of each run that decided something.
