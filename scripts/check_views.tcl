@@ -76,20 +76,8 @@ if { ![info exists ::env(VIEW_SESSION)] } {
     exit 1
   }
 
-  # The sessions run side by side, one thread each and at most THREADS at a
-  # time, and each one's output is copied to its log as it comes.
   set script [info script]
-  proc session_output { channel log name } {
-    puts -nonewline $log [read $channel]
-    if { ![eof $channel] } {
-      return
-    }
-    close $log
-    fconfigure $channel -blocking 1
-    set ::failed($name) [catch { close $channel }]
-    set ::seconds($name) [expr { ([clock milliseconds] - $::started($name)) / 1000.0 }]
-    incr ::running -1
-  }
+  source [file join [file dirname $script] sessions.tcl]
   file mkdir $work_dir
   set waiting {}
   foreach corner $corners {
@@ -98,20 +86,7 @@ if { ![info exists ::env(VIEW_SESSION)] } {
       lappend waiting [list $corner $side]
     }
   }
-  set running 0
-  while { [llength $waiting] > 0 || $running > 0 } {
-    while { $running < $threads && [llength $waiting] > 0 } {
-      set waiting [lassign $waiting name]
-      set ::env(VIEW_SESSION) $name
-      set log [open $work_dir/[join $name _].log w]
-      set channel [open |[list sta -no_init -exit -threads 1 $script 2>@1] r]
-      fconfigure $channel -blocking 0
-      fileevent $channel readable [list session_output $channel $log $name]
-      set started($name) [clock milliseconds]
-      incr running
-    }
-    vwait running
-  }
+  run_sessions $waiting VIEW_SESSION
 
   # Each session leaves one line per port: its direction, its name and two
   # figures in ns, or INF where nothing is timed.

@@ -77,38 +77,8 @@ if { ![info exists ::env(FLAT_SESSION)] } {
     exit 1
   }
 
-  # The sessions run side by side, one thread each and at most THREADS at a
-  # time, and each one's output is copied to its log as it comes.
   set script [info script]
-  proc run_sessions { names } {
-    global work_dir threads script
-    set waiting $names
-    set ::running 0
-    while { [llength $waiting] > 0 || $::running > 0 } {
-      while { $::running < $threads && [llength $waiting] > 0 } {
-        set waiting [lassign $waiting name]
-        set ::env(FLAT_SESSION) $name
-        set log [open $work_dir/[join $name _].log w]
-        set channel [open |[list sta -no_init -exit -threads 1 $script 2>@1] r]
-        fconfigure $channel -blocking 0
-        fileevent $channel readable [list session_output $channel $log $name]
-        set ::started($name) [clock milliseconds]
-        incr ::running
-      }
-      vwait ::running
-    }
-  }
-  proc session_output { channel log name } {
-    puts -nonewline $log [read $channel]
-    if { ![eof $channel] } {
-      return
-    }
-    close $log
-    fconfigure $channel -blocking 1
-    set ::failed($name) [catch { close $channel }]
-    set ::seconds($name) [expr { ([clock milliseconds] - $::started($name)) / 1000.0 }]
-    incr ::running -1
-  }
+  source [file join [file dirname $script] sessions.tcl]
 
   # each level alone first, since the flat sessions compare against its counts
   file mkdir $work_dir
@@ -123,8 +93,8 @@ if { ![info exists ::env(FLAT_SESSION)] } {
       lappend flats [list $mode $corner flat]
     }
   }
-  run_sessions $levels
-  run_sessions $flats
+  run_sessions $levels FLAT_SESSION
+  run_sessions $flats FLAT_SESSION
 
   set summary {}
   foreach mode $modes {
