@@ -364,12 +364,15 @@ reset-sim-selftest:
 # sign-off runs beside the top's flow, the views and the pin orders, which need
 # only the partition's views. Each step runs even when an earlier one failed,
 # and the summary counts them. SIGNOFF_FLAGS=--release applies the release bars.
+# A release run compares its figures with runs/signoff.csv and may not write
+# it, so it follows a recorded run of the same inputs.
 SIGNOFF_DIR = build/signoff_all
 QUAD_CORES ?= 14
 TOP_CORES ?= 8
 QUAD_SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_CORES ?= 14
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD = $(if $(findstring --release,$(SIGNOFF_FLAGS)),,--record)
 
 .PHONY: signoff
 signoff:
@@ -383,13 +386,13 @@ signoff:
 	  echo "signoff $$name: $$result in $$minutes min"; \
 	  if [ $$result = FAIL ]; then tail -n 20 $(SIGNOFF_DIR)/$$name.log; else tail -n 1 $(SIGNOFF_DIR)/$$name.log; fi; }; \
 	step quad-flow $(MAKE) quad-gds quad-final_report quad-abstract NUM_CORES=$(QUAD_CORES); \
-	step quad-signoff signoff run signoff/bcr_quad.toml --record $(SIGNOFF_FLAGS) -j $(QUAD_SIGNOFF_CORES) & \
+	step quad-signoff signoff run signoff/bcr_quad.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(QUAD_SIGNOFF_CORES) & \
 	step top-flow $(MAKE) top-gds top-final_report NUM_CORES=$(TOP_CORES); \
 	step views $(MAKE) views NUM_CORES=$(TOP_CORES); \
 	step views-selftest $(MAKE) views-selftest; \
 	step pin-orders $(MAKE) pin-orders; \
 	wait; \
-	step top-signoff signoff run signoff/skathi_bcr.toml --record $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_CORES); \
+	step top-signoff signoff run signoff/skathi_bcr.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_CORES); \
 	step quad-view-check $(MAKE) check-views LEVEL=bcr_quad; \
 	step top-view-check $(MAKE) check-views LEVEL=skathi_bcr; \
 	step find-withdrawn $(MAKE) find-withdrawn; \
