@@ -277,12 +277,25 @@ DEF                        pin and strap positions, and the pin order files
 ``make flat-timing`` times both levels' final netlists and per-corner parasitics from
 the sign-off runs flat, in func and shift at the slow and fast corners.
 
-Run R9/T9 predates the hand-off folders. It left the GDS, netlist, DEF and nominal SPEF
-of each level in its build folder, the partition's LEF and Liberty in the partition's
-abstract, and the per-corner SPEF in the sign-off outputs. No run has written or checked
-the top's LEF and Liberty yet. The partition's LEF of R9 carries no antenna gate area,
-so the top's antenna check passed over the partition inputs (T9 sign-off note), and
-each partition input has an antenna diode at its first load instead.
+The partition's LEF carries antenna data on every signal pin (the gate area behind
+each input and the diffusion area of each output's driver), so the top's antenna
+check sees the partition inputs. Every Liberty pin carries a limit: the capacitance
+limit of the cell that drives an output and the smallest transition limit of the cells
+behind an input. The timing views are written without the SDC's input drivers and
+output loads, because the level above brings its own.
+
+The Liberty views are ``write_timing_model`` models, and three of their properties
+matter for the chip. The view check (``make check-views``) shows them, and
+signoff/pending lists the miss:
+
+- Each output has one arc, taken from its longest path, so the view's earliest
+  arrival at an output is the longest path's. At the top, ``log_data`` arrives up to
+  1.906 ns earlier in the netlist than in the view at the slow corner (run D2). Time
+  the chip's hold on the block's outputs with the netlist and its SPEF.
+- The input check arcs leave out the 5% on-chip variation, which adds 0.07 to 0.26 ns
+  of slack at registered inputs.
+- The arcs take the slew at an input as ideal. The top therefore repairs its own setup
+  to 0.3 ns, and flat timing is the reference for paths through a partition.
 
 ======  ================  ================  ==============================================
 Corner  Standard cells    SRAM Liberty      Wires
