@@ -54,4 +54,6 @@ R9     bcr_quad    make signoff      +0.117       0.000       +0.093    0       
 T9     skathi_bcr  make signoff      +0.157       0.000       +0.088    0         0      310,212         r9_t9_make_signoff.rst
 D1     bcr_quad    ECO               +0.087       0.000       +0.055    0         36     n/a             d1_partition_output_buffers.rst
 D2     skathi_bcr  final report      +0.489       0.000       +0.084    0         0      n/a             d2_top_setup_margin.rst
+R10    bcr_quad    release           +0.117       0.000       +0.093    0         0      741,409         r10_t10_release.rst
+T10    skathi_bcr  release           +0.489       0.000       +0.084    0         0      309,274         r10_t10_release.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
