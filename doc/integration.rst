@@ -6,14 +6,14 @@ Skathi-BCR reaches the chip as one hard block, ``skathi_bcr``. Inside it the fou
 (burst windows, skew unit, log readout and register ring node) in a strip along the
 north edge. The chip places the top's abstract and times the top's Liberty views, so the
 partitions never appear at the chip level. The figures below come from the ``make
-signoff`` run R9 (``bcr_quad``) and T9 (``skathi_bcr``), and each names the output it was
+signoff`` release run R10 (``bcr_quad``) and T10 (``skathi_bcr``), and each names the output it was
 read from. Ports, latencies and registers are defined in the Skathi-BCR interface
 document.
 
 Outline and pins
 ----------------
 
-The block is 4077.12 x 2551.50 um, an aspect of 1.60:1 and a die of 10.403 mm2 (T9,
+The block is 4077.12 x 2551.50 um, an aspect of 1.60:1 and a die of 10.403 mm2 (T10,
 sign-off report). It is built in R0 and is placed that way, with the time-to-digital
 front end to its west and the DQ capture block to its east. No other orientation was
 checked. The south edge carries no pins.
@@ -32,7 +32,7 @@ north  ``scan_in[7:0]``                                   8      Metal2 and Meta
 north  ``scan_in[15:8]``                                  8      Metal2 and Metal4   x 3014.88 to 3028.32
 =====  =================================================  =====  ==================  ======================
 
-Every pin is 0.30 um wide and 1.0 um deep (T9, final DEF). On the west and east edges
+Every pin is 0.30 um wide and 1.0 um deep (T10, final DEF). On the west and east edges
 each height carries two pins, one on Metal3 and one on Metal5, at a pitch of 1.68 um
 with wider gaps between some lanes. The north pins alternate between Metal2 and Metal4 at 1.92 um. A lane's
 72 timestamp pins lie at the heights of the partition pins that take them, and its
@@ -67,8 +67,8 @@ Metal2-Metal5  signals of both levels and the block's signal pins, and in the
 TopMetal1      the partitions' supply straps, which are their supply pins, the
                lane-phase pass-through of the partitions, the top's straps in the
                strip, channels and margins, and top-level signals
-TopMetal2      the block's supply straps, which are its supply pins, and 7,883 um
-               of top-level signal wire (T9, sign-off report)
+TopMetal2      the block's supply straps, which are its supply pins, and 6,084 um
+               of top-level signal wire (T10, sign-off report)
 =============  ==================================================================
 
 The chip routes around the outline and brings its supplies to the TopMetal2 straps.
@@ -81,7 +81,7 @@ Power
 The block has one supply domain with the pins ``VDD`` and ``VSS``. Inside each
 partition the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are tied to ``VDD`` and
 ``VSS``, so the SRAM arrays run on the core supply. The supply pins are the top's
-horizontal TopMetal2 straps (T9, final DEF). Heights are strap centres from the die's
+horizontal TopMetal2 straps (T10, final DEF). Heights are strap centres from the die's
 south edge.
 
 =====  =====  ==============================================  ========  ======================================
@@ -108,15 +108,15 @@ figures are of the 1.20 V typical supply (sign-off report of each level).
 ================  ======  ===============  ===============
 Level             Budget  VDD              VSS
 ================  ======  ===============  ===============
-bcr_quad (R9)     2.0%    0.08% (0.95 mV)  0.18% (2.12 mV)
-skathi_bcr (T9)   1.0%    0.68% (8.19 mV)  0.06% (0.75 mV)
+bcr_quad (R10)    2.0%    0.08% (0.95 mV)  0.18% (2.12 mV)
+skathi_bcr (T10)  1.0%    0.68% (8.19 mV)  0.06% (0.71 mV)
 ================  ======  ===============  ===============
 
 The top's worst VDD point is an input buffer on the west edge (``input7363`` at 8.61,
 597.07 um). Note that sign-off held both nets ideal over their TopMetal2 pin shapes,
 so the drop along the straps themselves, each about 4 mm long, and in the chip's grid
-is not in these figures. The block draws 146.1 mW at the typical corner on
-the testbench's workload run (T9), and one partition on its own draws 33.8 mW (R9).
+is not in these figures. The block draws 146.0 mW at the typical corner on
+the testbench's workload run (T10), and one partition on its own draws 33.8 mW (R10).
 
 Clocks
 ------
@@ -124,23 +124,23 @@ Clocks
 ``core_clk`` enters on ``clk`` at 115 MHz (8.695 ns). The pin feeds two things. One is
 the partitions' clock branches, four chains of sg13g2_buf_16 along the channels, all
 laid about 2,585 um long so that they arrive together. The other is the top's own tree,
-behind 16 sg13g2_buf_16 stages that delay it onto the partitions' registers (T9,
-clock-tree stage log). Insertion delays from the ``clk`` pin are given in ns, as the
+behind 16 sg13g2_buf_16 stages that delay it onto the partitions' registers (T10,
+final netlist). Insertion delays from the ``clk`` pin are given in ns, as the
 mean with the range in parentheses:
 
 ==============================================  ======================  =====  ======================
 Point                                           Slow                    Typ    Fast
 ==============================================  ======================  =====  ======================
-top's ``core_clk`` registers                    3.047 (2.955 to 3.166)  1.935  1.336 (1.295 to 1.406)
-partitions' ``clk`` pins                        1.347 to 1.414          n/m    0.602 to 0.631
+top's ``core_clk`` registers                    3.032 (2.960 to 3.148)  1.925  1.329 (1.298 to 1.400)
+partitions' ``clk`` pins                        1.341 to 1.415          n/m    0.599 to 0.637
 registers behind a partition's ``clk`` pin      1.686 (1.473 to 1.767)  1.048  0.692 (0.621 to 0.723)
-top's ``ring_clk`` registers                    0.905 (0.886 to 0.995)  0.563  0.376 (0.368 to 0.415)
+top's ``ring_clk`` registers                    0.901 (0.873 to 1.016)  0.561  0.374 (0.362 to 0.424)
 ==============================================  ======================  =====  ======================
 
-The means at the top come from the T9 sign-off report, and the ranges and the
-partitions' pins from the T9 clock-tree check on extracted wires, which did not read
-the typical corner (n/m, not measured). The row behind a partition's pin is R9's
-clock-tree check, with the typical mean from R9's sign-off report.
+The means at the top come from the T10 sign-off report, and the ranges and the
+partitions' pins from the T10 clock-tree check on extracted wires, which did not read
+the typical corner (n/m, not measured). The row behind a partition's pin is R10's
+clock-tree check, with the typical mean from R10's sign-off report.
 
 The port budgets count from the mean at the top's registers,
 because the partitions' registers are hidden behind their timing views. Flat, no
@@ -148,11 +148,11 @@ insertion to the partitions' registers was reported. Adding the two partition ro
 gives only an estimate, because the partition's own figure was read with a
 sg13g2_buf_4 at its ``clk`` pin, while in the block a buf_16 branch drives it. The edge
 at that pin matters. The partition's abstract, which reads the pin with an ideal edge,
-puts the same registers at 1.443 ns slow, 0.907 ns typical and 0.612 ns fast (R9).
+puts the same registers at 1.443 ns slow, 0.907 ns typical and 0.612 ns fast (R10).
 
 The SDC drives every input, ``clk`` included, from an sg13g2_buf_4, and every figure
 here assumes that edge at the ``clk`` pin. The transition itself was not reported in
-R9/T9. A slower edge from the chip's clock tree adds to the insertion. The uncertainty
+R10/T10. A slower edge from the chip's clock tree adds to the insertion. The uncertainty
 is 0.3 ns for setup and 0.05 ns for hold on both clocks in both modes, with 5% on-chip
 variation on cells and wires.
 
@@ -191,7 +191,7 @@ sit where a chain changes clock branch. A chain of N flip-flops shows the bit fr
 ``scan_in`` on ``scan_out`` after N rising edges, half a cycle after the last of them,
 so the tester samples ``scan_out`` before the next rising edge. The lengths come from
 scan_chains.txt of both levels, and every chain shifted on the final netlists in the
-shift simulation of R9 and T9.
+shift simulation of R10 and T10.
 
 =====  ===========================================  ==========  =======  ========
 Chain  Runs through                                 Flip-flops  Latches  Clock
@@ -230,7 +230,7 @@ output's budget is the time that the outside needs before the next edge. Both co
 from the mean clock arrival at the top's registers, and the earliest arrival and the
 output hold are 0.0 ns for every port with a budget. Every port was signed off with an sg13g2_buf_4
 driver and a 10 fF load. For example, a timestamp bit at the slow corner may reach
-its pin up to 6.547 ns after the edge at ``clk``, which is its budget added to the mean
+its pin up to 6.532 ns after the edge at ``clk``, which is its budget added to the mean
 arrival at the top's registers.
 
 =========================================  ===  ==========  ==========  ========
@@ -313,8 +313,8 @@ capacitance by corner as shown. Slack at hand-off, in ns:
 Reading                                func setup  func setup  shift setup  hold
                                        slow        fast        slow         fast
 =====================================  ==========  ==========  ===========  =========
-``skathi_bcr`` sign-off (T9)           +0.157      +2.176      +4.102       +0.088
-flat, both levels (R9/T9)              -0.055      +2.070      +2.651       +0.088
+``skathi_bcr`` sign-off (T10)          +0.489      +2.205      +3.544       +0.084
+flat, both levels (R10/T10)            +0.218      +2.074      +2.347       +0.084
 =====================================  ==========  ==========  ===========  =========
 
 Technology set-up
@@ -344,21 +344,23 @@ the platform directly.
 What was not checked
 --------------------
 
-- Flat timing misses setup at the slow corner in func (slack table above), with
-  0.157 ns of total negative slack. The path is the lane-phase cascade from ``u_quad_se``
-  through ``u_quad_ne``'s feedthrough into the skew unit. The top's sign-off passes the
-  same path through the partitions' timing views, so the views are about 0.21 ns kind
-  on this cascade. The partition's output buffers and output load were changed
-  after R9 to close it, and no run has built that change yet.
-- The stricter antenna deck was not run.
+- The Liberty views differ from their own netlists with SPEF by more than 20 ps at
+  many ports (``make check-views``, R10/T10), for the reasons given under "Views and
+  corners". Hold on the block's outputs must be timed with the netlist and SPEF.
+- The partition's outputs are driven by ``sg13g2_buf_1``, which gives slews up to
+  0.58 ns at a neighbour's input, and the views take input slews as ideal. The top's
+  0.3 ns setup margin and flat timing cover this inside the block. Stronger output
+  buffers left TopMetal1 shorts over the north SRAM strip (run D1) and were not kept.
+- The stricter antenna deck was not run, and the release DRC ran the kit's 590 rules
+  without its extra rules.
 - No chip-level timing was run. The ports were timed against the driver, load and
   budgets above, not against the real neighbours.
 - The typical corner was not timed flat.
 - The drop was analysed static only, with ideal supplies on the TopMetal2 straps. No
   dynamic drop and no electromigration check was run.
-- The top's LEF and Liberty, and the hand-off folders, were not written by any run.
-- The SDC of both levels sources a Tcl file of the sign-off tool for the mean clock
-  arrival, so a flow without that tool cannot read it as it stands.
+- The SDC files in constraints/ source a Tcl file of the sign-off tool for the mean
+  clock arrival. The SDC files of the hand-off folders are resolved and need no such
+  file.
 - No mode times scan capture (``test_mode`` high with ``scan_en`` low).
 - The split release of ``rst_n`` across its five synchronizers was not studied.
-- A second whole run from an empty build folder was not made after R9/T9.
+- ``make signoff`` has not yet passed from start to end in one go (run R10/T10).

@@ -11,51 +11,85 @@ four 512x64 SRAMs each) and the top level `skathi_bcr`.
 
 ![skathi_bcr routed](doc/images/skathi_bcr_routed.png)
 
-The picture shows `skathi_bcr` after detailed routing (run T9 in runs/): the four
+The picture shows `skathi_bcr` after detailed routing (run T10 in runs/): the four
 partitions in the south, with the clock branches and the feeds to the south partitions
 in the channels, and the top-level units in the north strip.
 
-**Status: not signed off.** `make signoff` from a clean clone of commit 3696f90 (moved
-to cfe4187 before its top-level stages, run R9 and T9) gave SIGNOFF PASS on `bcr_quad`
-and on `skathi_bcr`, with the lock compared and the `die_area_um2` goals met, and every
-own script passed but one: flat timing across the hierarchy misses setup by 0.055 ns
-on the lane-phase cascade into the skew unit, which the top's sign-off reads at
-+0.157 ns through the partitions' timing views. signoff/pending lists it.
+**Status: not signed off.** The release run (R10 and T10, from a clean clone of commit
+5013895 placed beside the locked limits) gave SIGNOFF PASS on `bcr_quad` and on
+`skathi_bcr` under the release bars, with the lock compared and the `die_area_um2`
+goals met, and flat timing across the hierarchy passes. Two own items fail, and
+signoff/pending lists them: the hand-off Liberty views differ from their own netlists
+with SPEF by more than 20 ps at many ports (view check), and `make signoff` did not
+pass in one go, because it passed `--record` with `--release`.
 
 ## Targets and results
 
-Figures from a flow stage are the flow's reading; sign-off figures are the `signoff`
-command's, with extracted wires.
+Sign-off figures are the `signoff` command's, with extracted wires and 5% OCV. Each
+row names the run and the commit that the run built.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput | 128 edges per cycle | 128.00 (bench `test=workload`) | B1 |
-| Log updates per burst | 1.0 | 1.000 | B1 |
-| Burst spacing | 2 cycles | 2 | B1 |
-| Timestamp to `rec_*` | 6 cycles, fixed | 6 (bench `test=latency`) | B1 |
-| Timestamp to NCO update | 5 cycles | 5 (bench `test=latency`) | B1 |
-| Burst end to log write-back | at most 6 cycles | 6 (bench `test=latency`) | B1 |
-| Core clock, slow corner | 8.695 ns | `bcr_quad` setup +0.117 ns; `skathi_bcr` +0.157 ns; flat **-0.055 ns** (miss) | R9, T9 |
-| Hold, fast corner | met | `bcr_quad` +0.093 ns; `skathi_bcr` +0.088 ns; flat +0.088 ns | R9, T9 |
-| Flow's reading against sign-off | within 20 ps (own target) | equal to the printed digit at both levels, modes and corners | F1, R9, T9 |
-| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1, 53.7% routed; die 2.007 mm2 (goal at most 2.03) | R9 |
-| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1; die 10.403 mm2 (goal at most 10.5) | T9 |
-| Channels | at most 25 um | 20.16 um | T9 |
-| SRAM clock advance | about 1.0 ns | 1.081 to 1.085 ns (slow corner, extracted) | R9 |
-| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.294 ns slow, 0.102 ns fast; `skathi_bcr` 0.211 ns slow, 0.111 ns fast (extracted) | R9, T9 |
-| SRAM read-data load | 64 fF (PDK) | 57.45 fF worst (`A_DOUT[30]`, slow corner) | R9 |
-| Loop gains at reset | stable with margin | `kp` 6, `ki` 12: 7.9 dB gain margin, largest root 0.945 (`doc/loop_gains.py`) | B4 |
-| Loop operating range | stated as a condition of use | 488 ppm, edges 16 u to 239 u between relocks; bench runs `loop_hold`, `loop_edge`, `loop_beyond` pass | B4 |
-| Partition size | 17,000 cells planned | 46,136 cells synthesized, 53,900 placed | R9 |
-| Top size | 13,000 cells planned | 13,116 cells synthesized, 18,809 placed | T9 |
-| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R9, T9 |
-| Reset, four-state | no control output unknown | pass (`make reset-sim`) | R9 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | R9, T9 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` 100% and 100%; `bcr_quad` 93.3% and 80% | R9, T9 |
-| Withdrawn 1024x64 macro | in no netlist | an instance fails synthesis | K1 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.08% VDD, 0.18% VSS; `skathi_bcr` 0.68% VDD, 0.06% VSS | R9, T9 |
-| Detailed routing | clean | 0 violations and 0 antenna nets at both levels | R9, T9 |
-| DRC and LVS | clean | 0 markers from 862 rules of the kit's deck and LVS clean at both levels | R9, T9 |
+| Throughput | 128 edges per cycle | 128 (bench `test=workload`) | T10 (cd34368) |
+| Log updates per burst | 1.0 | 1 | T10 (cd34368) |
+| Burst spacing | 2 cycles | 2 | T10 (cd34368) |
+| Timestamp to `rec_*` | 6 cycles, fixed | 6, equal to the reference model cycle for cycle (bench `test=latency`) | B1 (d51a322); bench passes in T10 |
+| Timestamp to NCO update | 5 cycles | 5, as above | B1 (d51a322); bench passes in T10 |
+| Burst end to log write-back | at most 6 cycles | 6, as above | B1 (d51a322); bench passes in T10 |
+| Core clock, slow corner | 8.695 ns | `bcr_quad` setup +0.117 ns; `skathi_bcr` +0.489 ns; flat +0.218 ns | R10 (5013895), T10 (cd34368) |
+| Hold, fast corner | met | `bcr_quad` +0.093 ns; `skathi_bcr` +0.084 ns; flat +0.084 ns | R10, T10 |
+| Scan shift, 20 MHz | met | setup +3.713 ns and +3.544 ns; flat +2.347 ns | R10, T10 |
+| Flow's reading against sign-off | within 20 ps (own target) | top +0.489 against +0.489179 ns, hold +0.084 against +0.083634 ns; partition +0.117 against +0.11722 ns | R10, T10 |
+| Hand-off views against their netlists | within 20 ps per port (own check) | **miss**: `bcr_quad` 448 of 1376 ports, `skathi_bcr` 1257 of 1806 at slow | R10, T10 |
+| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1, 53.7% routed; die 2.007 mm2 (goal at most 2.03) | R10 (5013895) |
+| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1; die 10.403 mm2 (goal at most 10.5) | T10 (cd34368) |
+| Channels | at most 25 um | 20.16 um | T10 |
+| SRAM clock advance | about 1.0 ns | 1.081 to 1.085 ns (slow corner, extracted) | R10 |
+| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.294 ns slow, 0.102 ns fast; `skathi_bcr` 0.188 ns slow, 0.103 ns fast (extracted) | R10, T10 |
+| SRAM read-data load | 64 fF (PDK) | 57.45 fF worst (`A_DOUT[30]`, slow corner) | R10 |
+| Loop gains at reset | stable with margin | `kp` 6, `ki` 12: 7.9 dB gain margin, largest root 0.945 (`doc/loop_gains.py`) | B4 (2d908b8) |
+| Loop operating range | stated as a condition of use | 488 ppm, edges 16 u to 239 u between relocks; bench runs `loop_hold`, `loop_edge`, `loop_beyond` pass | B4 (2d908b8); T10 |
+| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R10, T10 |
+| Reset, four-state | no control output unknown | pass (`make reset-sim`) | T10 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | R10, T10 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` 100% and 100%; `bcr_quad` 93.3% and 80% | R10, T10 |
+| Withdrawn 1024x64 macro | in no netlist | none in the 6 synthesized, final and hand-off netlists; an instance fails synthesis | R10, T10; K1 (1e430d9) |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.08% VDD, 0.18% VSS; `skathi_bcr` 0.68% VDD, 0.06% VSS | R10, T10 |
+| Antennas | clean | 0 nets at both levels; the top's check reads the partition inputs' gate area | R10, T10 |
+| Detailed routing | clean | 0 violations at both levels | R10, T10 |
+| DRC and LVS | clean | 0 markers from the kit's 590 rules and LVS clean at both levels | R10, T10 |
+| Pin orders | as committed | rebuilt from the routed DEF and equal | T10 |
+| Power at the workload | | 146.0 mW for the block at the typical corner, of which 33.8 mW per partition | R10, T10 |
+
+### Size
+
+The requirements estimate about 81,000 placed instances. The first synthesis (run S1)
+measured the partition at 2.5 times its plan, with `LOOP_TAPS` moving it by less than
+1%, and the plan corrects the planned size to that measure (Skathi-BCR plan, "Sizes").
+
+| Level | Planned, as the plan corrected it | Synthesized cells | Placed instances | Run |
+|---|---|---|---|---|
+| `bcr_quad`, each | 42,990 | 46,136 | 53,900 | R10 |
+| `skathi_bcr` top | 13,000 (S1 measured 11,864, within it) | 13,116 | 18,499 | T10 |
+| Block (four partitions and the top) | 184,960 | 197,660 | 234,099 | R10, T10 |
+
+## Release 1.0
+
+The release commit is cd34368. Its run is R10 and T10 (runs/r10_t10_release.rst):
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone beside the locked limits,
+started from 5013895 at 03:35 UTC on 2026-12-22, built both levels, the views and the
+pin orders and ran its 19 steps in 73 minutes. Its two sign-off steps refused `--record` with `--release`,
+so they ran by hand on the same build: `bcr_quad --release` gave SIGNOFF PASS (30
+passed), the top's record was renewed (commit 1aae7dc), and `skathi_bcr --release` on
+cd34368 gave SIGNOFF PASS (32 passed, with the pin orders rebuilt) at 05:23 UTC. Flat
+timing then passed with no miss. The repository keeps no tags, so this section is the
+record of the release.
+
+Closed: timing at both levels and flat, DRC, LVS, antennas, IR drop, the die-area
+goals, the pin orders, the hand-off views with their read-back checks, and the
+withdrawn-macro search. Open: the view check (the Liberty models cannot give an
+output's earliest arrival or the OCV of input checks), and one `make signoff` that
+passes from start to end.
 
 ## RTL freeze
 
