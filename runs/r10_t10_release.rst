@@ -31,6 +31,11 @@ build:
    input of a flow stage changed), and ``signoff run signoff/skathi_bcr.toml
    --release -j 14`` ran on the same build.
 4. ``make flat-timing`` and ``make check-views`` for both levels on the same build.
+5. A second pass of ``make signoff SIGNOFF_FLAGS=--release`` in the same clone at
+   commit ea4b83f, with the recipe's fix. Every flow stage was up to date, so it
+   wrote the views and pin orders again, ran both sign-off steps under the release
+   bars and every own script, and ended ``17 passed, 2 failed in 35 min``. Only the
+   two view checks failed.
 
 Results
 -------
@@ -81,5 +86,7 @@ What failed
   run D2 (``bcr_quad`` 448 of 1376 ports over 20 ps at slow, worst ``rst_n`` setup
   -2.024 ns; ``skathi_bcr`` 1257 of 1806, worst ``log_data[19]`` min +1.906 ns). The
   cause is in run D2's record, and signoff/pending lists it.
-- ``make signoff`` itself did not pass in one go, for the flag fault above. Its
-  sign-off steps and flat timing were run by hand on its build.
+- The first pass of ``make signoff`` failed its sign-off steps for the flag fault
+  above, and flat timing with them. The second pass, on the same build, passed
+  everything but the view checks. No pass built every stage from an empty folder
+  and passed every step but the view checks in one go.

@@ -20,8 +20,9 @@ in the channels, and the top-level units in the north strip.
 `skathi_bcr` under the release bars, with the lock compared and the `die_area_um2`
 goals met, and flat timing across the hierarchy passes. Two own items fail, and
 signoff/pending lists them: the hand-off Liberty views differ from their own netlists
-with SPEF by more than 20 ps at many ports (view check), and `make signoff` did not
-pass in one go, because it passed `--record` with `--release`.
+with SPEF by more than 20 ps at many ports (view check), and the first pass of `make
+signoff` failed its sign-off steps, because it passed `--record` with `--release`. Its
+second pass on the same build failed only the view checks.
 
 ## Targets and results
 
@@ -82,14 +83,16 @@ pin orders and ran its 19 steps in 73 minutes. Its two sign-off steps refused `-
 so they ran by hand on the same build: `bcr_quad --release` gave SIGNOFF PASS (30
 passed), the top's record was renewed (commit 1aae7dc), and `skathi_bcr --release` on
 cd34368 gave SIGNOFF PASS (32 passed, with the pin orders rebuilt) at 05:23 UTC. Flat
-timing then passed with no miss. The repository keeps no tags, so this section is the
-record of the release.
+timing then passed with no miss. A second pass of the recipe on the same build, at
+commit ea4b83f with its fix, gave SIGNOFF PASS at both levels under the release bars
+and ended 17 passed, 2 failed in 35 minutes at 06:05 UTC, the two view checks failing.
+The repository keeps no tags, so this section is the record of the release.
 
 Closed: timing at both levels and flat, DRC, LVS, antennas, IR drop, the die-area
 goals, the pin orders, the hand-off views with their read-back checks, and the
 withdrawn-macro search. Open: the view check (the Liberty models cannot give an
 output's earliest arrival or the OCV of input checks), and one `make signoff` that
-passes from start to end.
+builds from an empty folder and passes every step in one go.
 
 ## RTL freeze
 
