@@ -19,8 +19,8 @@ foreach library $libraries {
 
 # The model would count the SDC's input drivers and output loads into every
 # arc, the clock's driver too, and the level above brings its own, so the SDC
-# is read without them. With the partition's 40 fF the top read each output
-# about 0.13 ns late.
+# is read without them. On run R9's partition the 10 fF load alone put
+# 0.047 ns on an output's clock-to-output.
 # The partition's view is read in the flow's mode, with the scan controls
 # free, because the top times both of its modes through it. The top's
 # hand-off view takes the functional mode (ABSTRACT_MODE).
