@@ -82,7 +82,8 @@ check-views: LEVEL ?= bcr_quad
 check-views:
 	LEVEL=$(LEVEL) WORK=build/check_views/$(LEVEL) $(VIEWS_STA)
 
-# the good case passes, and a late arc, a missing pin and a missing SPEF fail
+# the good case passes, and a late arc, an early shortest-path arc, a missing
+# pin and a missing SPEF fail
 check-views-selftest:
 	rm -rf $(VIEWS_SELFTEST)
 	mkdir -p $(VIEWS_SELFTEST)
@@ -91,13 +92,16 @@ check-views-selftest:
 	! $(VIEWS_CASE) VIEWS=$(VIEWS_SELFTEST)/late_arc WORK=$(VIEWS_SELFTEST)/run_late_arc $(VIEWS_STA) > $(VIEWS_SELFTEST)/late_arc.txt
 	cat $(VIEWS_SELFTEST)/late_arc.txt
 	grep -q "MISS difference: slow: 1 of 5 ports beyond 0.020 ns, worst data_out max +0.05" $(VIEWS_SELFTEST)/late_arc.txt
+	! $(VIEWS_CASE) VIEWS=$(VIEWS_SELFTEST)/early_arc WORK=$(VIEWS_SELFTEST)/run_early_arc $(VIEWS_STA) > $(VIEWS_SELFTEST)/early_arc.txt
+	cat $(VIEWS_SELFTEST)/early_arc.txt
+	grep -q "MISS difference: slow: 1 of 5 ports beyond 0.020 ns, worst data_out min -0.04" $(VIEWS_SELFTEST)/early_arc.txt
 	! $(VIEWS_CASE) VIEWS=$(VIEWS_SELFTEST)/no_pin WORK=$(VIEWS_SELFTEST)/run_no_pin $(VIEWS_STA) > $(VIEWS_SELFTEST)/no_pin.txt
 	cat $(VIEWS_SELFTEST)/no_pin.txt
 	grep -q "MISS missing: slow: 1 port of the netlist not in the view: thru_out" $(VIEWS_SELFTEST)/no_pin.txt
 	! $(VIEWS_CASE) VIEWS=$(VIEWS_SELFTEST)/no_spef WORK=$(VIEWS_SELFTEST)/run_no_spef $(VIEWS_STA) > $(VIEWS_SELFTEST)/no_spef.txt
 	cat $(VIEWS_SELFTEST)/no_spef.txt
 	grep -q "MISS inputs: $(VIEWS_SELFTEST)/no_spef/bcr_quad_slow.spef is missing" $(VIEWS_SELFTEST)/no_spef.txt
-	@echo "check-views-selftest: 4 passed, 0 failed"
+	@echo "check-views-selftest: 5 passed, 0 failed"
 
 # no instance of the withdrawn macro in any netlist that make builds
 .PHONY: find-withdrawn find-withdrawn-selftest

@@ -83,7 +83,9 @@ def stages(level):
         # at placement, takes them from the placed one (ABSTRACT_SOURCE).
         source = os.environ.get("ABSTRACT_SOURCE", "final")
         abstract = openroad_stage(level, "abstract.tcl")
-        abstract["files"] += [os.path.join(SCRIPTS, name) for name in ("abstract_lib.tcl", "scale_spef.py", "pin_views.py", "readings.tcl")]
+        abstract["files"] += [os.path.join(SCRIPTS, name) for name in ("abstract_lib.tcl", "scale_spef.py", "pin_views.py", "readings.tcl",
+                                                                       "calibrate.tcl", "calibrate_view.py", "views.tcl")]
+        abstract["files"] += [os.path.join(ROOT, "scripts", name) for name in ("check_views.tcl", "sessions.tcl")]
         abstract["source"] = source
         plan.append(("abstract", source, abstract))
     return plan

@@ -3,8 +3,9 @@
 #   LEVEL=bcr_quad sta -no_init -exit scripts/check_views.tcl
 #
 # Inputs default to the views folder and can each be set:
-#   VIEWS       build/views/LEVEL, with LEVEL_CORNER.lib, LEVEL.v and LEVEL_CORNER.spef
-#   QUAD_VIEWS  build/views/bcr_quad, whose LEVEL_CORNER.lib the top links
+#   VIEWS       build/views/LEVEL, with LEVEL_CORNER.lib, LEVEL_CORNER_min.lib,
+#               LEVEL.v and LEVEL_CORNER.spef
+#   QUAD_VIEWS  build/views/bcr_quad, whose two libraries per corner the top links
 #   SDC         VIEWS/LEVEL_func.sdc, read with ::SIGNOFF_MODE func
 # Every corner times the level twice, in sessions of its own: the view as
 # one instance in a generated wrapper, and the netlist with its wires. At
@@ -38,11 +39,11 @@ array set sram_corner { slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m
 proc inputs { corner side } {
   global kit_dir sram corner_name sram_corner level views quad_views sdc_path
   if { $side eq "model" } {
-    return [list $views/${level}_$corner.lib $sdc_path]
+    return [list $views/${level}_$corner.lib $views/${level}_${corner}_min.lib $sdc_path]
   }
   set files [list $kit_dir/lib/sg13g2_stdcell_$corner_name($corner).lib]
   if { $level eq "skathi_bcr" } {
-    lappend files $quad_views/bcr_quad_$corner.lib
+    lappend files $quad_views/bcr_quad_$corner.lib $quad_views/bcr_quad_${corner}_min.lib
   } else {
     lappend files $kit_dir/lib/${sram}_$sram_corner($corner).lib
   }
@@ -88,8 +89,9 @@ if { ![info exists ::env(VIEW_SESSION)] } {
   }
   run_sessions $waiting VIEW_SESSION
 
-  # Each session leaves one line per port: its direction, its name and two
-  # figures in ns, or INF where nothing is timed.
+  # Each session leaves one line per port: its direction, its name, two
+  # figures in ns, or INF where nothing is timed, and the far end of each
+  # figure's path (a port, "register", or "-" where nothing is timed).
   proc read_ports { corner side } {
     global work_dir failed
     set name [list $corner $side]
@@ -122,7 +124,7 @@ if { ![info exists ::env(VIEW_SESSION)] } {
       return -1
     }
     while { [gets $file line] >= 0 } {
-      if { [regexp {^(input|output|clock) (\S+) (\S+) (\S+)$} $line -> direction port first second]
+      if { [regexp {^(input|output|clock) (\S+) (\S+) (\S+) \S+ \S+$} $line -> direction port first second]
            && ($first eq "INF" || [string is double $first]) && ($second eq "INF" || [string is double $second]) } {
         dict set ports $port [list $direction $first $second]
       } else {
@@ -293,9 +295,13 @@ proc fail { check text } {
 if { $side eq "model" } {
   # The view as one instance, with a wrapper port for every pin of the view,
   # so that a pin missing from the view is missing from this session.
-  set view_lib [lindex [inputs $corner model] 0]
-  if { [catch { read_liberty $view_lib } message] } {
+  # The second library holds the shortest paths' delays, for min analysis.
+  lassign [inputs $corner model] view_lib min_lib
+  if { [catch { read_liberty -max $view_lib } message] } {
     fail view "cannot read $view_lib: $message"
+  }
+  if { [catch { read_liberty -min $min_lib } message] } {
+    fail view "cannot read $min_lib: $message"
   }
   set cell [sta::find_liberty_cell $level]
   if { $cell eq "NULL" || $cell eq "" } {
@@ -341,9 +347,14 @@ if { $side eq "model" } {
     fail link "the wrapper of the view does not link: $message"
   }
 } else {
-  lassign [inputs $corner layout] stdcell_lib macro_lib
+  lassign [inputs $corner layout] stdcell_lib macro_lib macro_min_lib
   read_liberty $stdcell_lib
-  read_liberty $macro_lib
+  if { $level eq "skathi_bcr" } {
+    read_liberty -max $macro_lib
+    read_liberty -min $macro_min_lib
+  } else {
+    read_liberty $macro_lib
+  }
   read_verilog $views/$level.v
   if { [catch { link_design -no_black_boxes $level } message] || [catch { get_cells -quiet * }] } {
     fail link "$level does not link, and the warnings above name the cells or modules that are missing"
@@ -445,18 +456,22 @@ proc worst { direction port bound } {
   set ends [find_timing_paths [expr { $direction eq "input" ? "-from" : "-to" }] $port -path_delay $bound \
     -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if { [llength $ends] == 0 } {
-    return INF
+    return { INF - }
   }
   set end [lindex $ends 0]
   if { $direction eq "input" } {
     set value [get_property $end slack]
+    set far [get_property $end endpoint]
   } else {
     set value [get_property [lindex [get_property $end points] end] arrival]
+    set far [get_property $end startpoint]
   }
   if { ![string is double -strict $value] } {
     fail figures "the $bound path of $direction [name_of $port] gives '$value'"
   }
-  return [format %.4f $value]
+  set far_port [get_ports -quiet [get_full_name $far]]
+  set far_name [expr { [llength $far_port] == 1 ? [name_of $far_port] : "register" }]
+  return [list [format %.4f $value] $far_name]
 }
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -469,9 +484,11 @@ foreach direction { input output } {
   foreach port [expr { $direction eq "input" ? [all_inputs] : [all_outputs] }] {
     set name [name_of $port]
     if { $name in $clock_ports } {
-      lappend lines "clock $name INF INF"
+      lappend lines "clock $name INF INF - -"
     } else {
-      lappend lines "$direction $name [worst $direction $port max] [worst $direction $port min]"
+      lassign [worst $direction $port max] latest latest_end
+      lassign [worst $direction $port min] earliest earliest_end
+      lappend lines "$direction $name $latest $earliest $latest_end $earliest_end"
     }
   }
 }

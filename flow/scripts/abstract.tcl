@@ -19,9 +19,41 @@ exec openroad -python -exit $flow_dir/scripts/pin_views.py antenna $level_dir/$:
   $abstract_dir/$level.lef >@ stdout 2>@ stderr
 
 # one session for each corner's timing view
-foreach corner { slow typ fast } {
+set corners { slow typ fast }
+foreach corner $corners {
   set ::env(ABSTRACT_CORNER) $corner
   exec openroad -exit -no_init $flow_dir/scripts/abstract_lib.tcl >@ stdout 2>@ stderr
+}
+
+# A routed partition's views are calibrated against its netlist with the
+# SPEF that sign-off reads. Views of a placed one stay as written, with the
+# same delays in both libraries.
+if { $::env(PREVIOUS_STAGE) eq "final" } {
+  source $flow_dir/scripts/calibrate.tcl
+  set folder $level_dir/calibration
+  file delete -force $folder
+  file mkdir $folder
+  file link -symbolic $folder/$level.v $level_dir/final.v
+  array set spef_factor { slow 1.12 typ 1.0 fast 0.88 }
+  foreach corner $corners {
+    exec python3 $flow_dir/scripts/scale_spef.py $level_dir/final.spef $folder/${level}_$corner.spef $spef_factor($corner)
+    file copy $abstract_dir/${level}_$corner.lib $folder/${level}_$corner.lib
+  }
+  exec env VIEWS_MODE=func VIEWS_DIR=$folder openroad -exit -no_init -threads 1 $flow_dir/scripts/views.tcl >@ stdout 2>@ stderr
+  calibrate_views $level $folder $level_dir/calibration_runs
+  foreach corner $corners {
+    file copy -force $folder/${level}_$corner.lib $folder/${level}_${corner}_min.lib $abstract_dir
+    file delete $folder/${level}_$corner.spef
+  }
+} else {
+  foreach corner $corners {
+    set file [open $abstract_dir/${level}_$corner.lib]
+    set text [read $file]
+    close $file
+    set file [open $abstract_dir/${level}_${corner}_min.lib w]
+    puts -nonewline $file [regsub {^library \((\w+)\)} $text {library (\1_min)}]
+    close $file
+  }
 }
 puts "abstract: $abstract_dir/$level.lef"
 report_stage_time

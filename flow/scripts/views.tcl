@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/scripts/common.tcl
 source $::env(FLOW_DIR)/scripts/readings.tcl
 
-set views_dir $build_dir/views/$level
+set views_dir [expr { [info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views/$level" }]
 set corners { slow typ fast }
 if { ![info exists ::env(SDC_PATH)] } {
   set ::env(SDC_PATH) [file dirname $flow_dir]/constraints/$level.sdc
@@ -62,7 +62,8 @@ foreach mode { func shift } {
 # read. The top's are written here the same way, in one session per corner.
 read_db $level_dir/final.odb
 if { $level eq "bcr_quad" } {
-  foreach view [concat [list $level.lef] [lmap corner $corners { string cat ${level}_$corner.lib }]] {
+  foreach view [concat [list $level.lef] [lmap corner $corners { string cat ${level}_$corner.lib }] \
+                  [lmap corner $corners { string cat ${level}_${corner}_min.lib }]] {
     if { ![file exists $level_dir/abstract/$view] } {
       fail "views: $level_dir/abstract/$view is missing"
     }
@@ -76,6 +77,8 @@ if { $level eq "bcr_quad" } {
     exec env ABSTRACT_CORNER=$corner ABSTRACT_DIR=$views_dir ABSTRACT_MODE=func PREVIOUS_STAGE=final \
       openroad -exit -no_init $flow_dir/scripts/abstract_lib.tcl >@ stdout 2>@ stderr
   }
+  source $flow_dir/scripts/calibrate.tcl
+  calibrate_views $level $views_dir $level_dir/calibration_runs $build_dir/bcr_quad/abstract
 }
 
 # Read-back
@@ -121,10 +124,10 @@ foreach mode { func shift } {
 
 exec openroad -python -exit $flow_dir/scripts/pin_views.py check-lef $kit_dir/lef/sg13g2_tech.lef \
   $views_dir/$level.lef $ports_file >@ stdout 2>@ stderr
-foreach corner $corners {
-  set model $views_dir/${level}_$corner.lib
+foreach library [concat $corners [lmap corner $corners { string cat ${corner}_min }]] {
+  set model $views_dir/${level}_$library.lib
   set script [join [list "read_liberty $model" \
-    "foreach pin \[get_lib_pins ${level}_$corner/$level/*\] { puts \"\[get_name \$pin\]\" }"] "\n"]
+    "foreach pin \[get_lib_pins ${level}_$library/$level/*\] { puts \"\[get_name \$pin\]\" }"] "\n"]
   exec sta -no_init -no_splash -exit << $script > $model.pins
   exec python3 $flow_dir/scripts/pin_views.py check-lib $model $ports_file $model.pins >@ stdout 2>@ stderr
   file delete $model.pins
@@ -132,6 +135,7 @@ foreach corner $corners {
 
 foreach view [concat [list $level.gds $level.lef $level.v $level.def ${level}_func.sdc ${level}_shift.sdc] \
                 [lmap corner $corners { string cat ${level}_$corner.lib }] \
+                [lmap corner $corners { string cat ${level}_${corner}_min.lib }] \
                 [lmap corner $corners { string cat ${level}_$corner.spef }]] {
   if { ![file exists $views_dir/$view] || [file size $views_dir/$view] == 0 } {
     fail "views: $views_dir/$view is missing or empty"

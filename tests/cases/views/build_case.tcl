@@ -4,10 +4,12 @@
 #
 # A three-register bcr_quad with a clock buffer, a feedthrough and a spare
 # input gets a star SPEF per corner and a Liberty view per corner from
-# write_timing_model, each in a session of its own. Besides the good views
-# (good) it writes three bad sets: the slow view with the clock-to-output
-# arc of data_out 50 ps late (late_arc), views without the pin thru_out
-# (no_pin), and views without the slow SPEF (no_spef).
+# write_timing_model, each in a session of its own, which also serves as the
+# shortest-path library. Besides the good views (good) it writes four bad
+# sets: the slow view with the clock-to-output arc of data_out 50 ps late
+# (late_arc), the slow shortest-path library with that arc 50 ps early
+# (early_arc), views without the pin thru_out (no_pin), and views without
+# the slow SPEF (no_spef).
 
 set out $::env(OUT)
 set kit_dir [expr { [info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit/ihp-sg13g2" }]
@@ -127,6 +129,14 @@ foreach corner { slow typ fast } {
 }
 unset ::env(CASE_CORNER)
 
+# Each view serves as its own shortest-path library.
+proc min_view { text } {
+  return [regsub {^library \((\w+)\)} $text {library (\1_min)}]
+}
+foreach corner { slow typ fast } {
+  write_text $out/good/bcr_quad_${corner}_min.lib [min_view [read_text $out/good/bcr_quad_$corner.lib]]
+}
+
 # Bad sets. Each pin group of a view opens with its own line and closes on
 # the first line indented as deep, which the edits below rely on.
 proc pin_group { lines name } {
@@ -139,18 +149,19 @@ proc pin_group { lines name } {
   set end [lsearch -start $start -exact $lines "$indent\}"]
   return [list $start $end]
 }
-foreach case { late_arc no_pin no_spef } {
+foreach case { late_arc early_arc no_pin no_spef } {
   foreach corner { slow typ fast } {
     set lines [split [read_text $out/good/bcr_quad_$corner.lib] "\n"]
-    if { $case eq "late_arc" && $corner eq "slow" } {
+    if { $case in { late_arc early_arc } && $corner eq "slow" } {
+      set shift [expr { $case eq "late_arc" ? 0.050 : -0.050 }]
       lassign [pin_group $lines data_out] start end
       set table ""
       for { set index $start } { $index < $end } { incr index } {
         set line [lindex $lines $index]
         regexp {^\s*(\w+)\(.*\{$} $line -> table
         if { $table in { cell_rise cell_fall } && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail] } {
-          set later [lmap value [split $values ,] { format %.5f [expr { $value + 0.050 }] }]
-          lset lines $index "$head[join $later ,]$tail"
+          set moved [lmap value [split $values ,] { format %.5f [expr { $value + $shift }] }]
+          lset lines $index "$head[join $moved ,]$tail"
         }
       }
     }
@@ -158,15 +169,18 @@ foreach case { late_arc no_pin no_spef } {
       lassign [pin_group $lines thru_out] start end
       set lines [lreplace $lines $start $end]
     }
-    write_text $out/$case/bcr_quad_$corner.lib [join $lines "\n"]
+    set good [read_text $out/good/bcr_quad_$corner.lib]
+    write_text $out/$case/bcr_quad_$corner.lib [expr { $case eq "early_arc" ? $good : [join $lines "\n"] }]
+    write_text $out/$case/bcr_quad_${corner}_min.lib [min_view [expr { $case eq "late_arc" ? $good : [join $lines "\n"] }]]
     if { $case ne "no_spef" || $corner ne "slow" } {
       file copy -force $out/good/bcr_quad_$corner.spef $out/$case/bcr_quad_$corner.spef
     }
   }
   file copy -force $out/good/bcr_quad.v $out/$case/bcr_quad.v
 }
-if { [read_text $out/late_arc/bcr_quad_slow.lib] eq [read_text $out/good/bcr_quad_slow.lib] } {
-  puts "build_case: the late arc was not written"
+if { [read_text $out/late_arc/bcr_quad_slow.lib] eq [read_text $out/good/bcr_quad_slow.lib]
+     || [read_text $out/early_arc/bcr_quad_slow_min.lib] eq [read_text $out/good/bcr_quad_slow_min.lib] } {
+  puts "build_case: the late or the early arc was not written"
   exit 1
 }
-puts "build_case: views of good, late_arc, no_pin and no_spef in $out"
+puts "build_case: views of good, late_arc, early_arc, no_pin and no_spef in $out"
