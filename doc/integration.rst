@@ -267,7 +267,7 @@ View                       Use
 =========================  =============================================================
 GDS                        merge into the chip's layout
 LEF with antenna data      placement, the chip's routing to the pins, antenna checks
-Liberty, slow, typ, fast   the chip's timing of the block's ports
+Liberty pairs per corner   the chip's timing of the block's ports, max and min
 Verilog netlist            the chip netlist, LVS, gate-level simulation
 SPEF per corner            flat timing with the netlist
 SDC per mode               the block's budgets in func and shift
@@ -284,18 +284,29 @@ limit of the cell that drives an output and the smallest transition limit of the
 behind an input. The timing views are written without the SDC's input drivers and
 output loads, because the level above brings its own.
 
-The Liberty views are ``write_timing_model`` models, and three of their properties
-matter for the chip. The view check (``make check-views``) shows them, and
-signoff/pending lists the miss:
+Each corner's Liberty view is a pair. LEVEL_CORNER.lib carries the longest paths'
+delays and LEVEL_CORNER_min.lib the shortest paths' delays, and both carry the same
+check arcs. The chip reads the first for max analysis and the second for min analysis
+(``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). A tool that takes one
+library per corner gets the longest paths only, which is optimistic for hold at the
+block's outputs. ``log_data`` is the case in point: its shortest path is 2.0 ns
+shorter than its longest at the slow corner.
 
-- Each output has one arc, taken from its longest path, so the view's earliest
-  arrival at an output is the longest path's. At the top, ``log_data`` arrives up to
-  1.906 ns earlier in the netlist than in the view at the slow corner (run D2). Time
-  the chip's hold on the block's outputs with the netlist and its SPEF.
-- The input check arcs leave out the 5% on-chip variation, which adds 0.07 to 0.26 ns
-  of slack at registered inputs.
-- The arcs take the slew at an input as ideal. The top therefore repairs its own setup
-  to 0.3 ns, and flat timing is the reference for paths through a partition.
+Both libraries start as ``write_timing_model`` models and are then calibrated against
+the level's netlist and the SPEF that sign-off reads, in the functional mode. The
+model gives each output one arc, from its longest path, and leaves the 5% on-chip
+variation of the paths behind an input out of its check arcs. So every port is timed
+both ways, and the arc behind the port's worst figure is moved by the difference. The
+partition's view is written in the flow's mode, with the scan controls free, and the
+calibration takes its ``rst_n`` arc from the functional path, which moves it by up to
+2.0 ns. The view check (``make check-views``) then times every port again from the
+delivered files. Note what that check can and cannot show. It confirms the delivered
+pair against the delivered netlist and SPEF, at ideal input transition and the SDC's
+output loads, where the views were calibrated. It does not test the arcs at other
+slews and loads, and a partition input is modelled with an ideal slew. The top
+therefore repairs its own setup to 0.3 ns, and flat timing remains the reference for
+paths through a partition. Shift-mode figures through the partition's view are the
+model's own, and flat timing covers shift too.
 
 ======  ================  ================  ==============================================
 Corner  Standard cells    SRAM Liberty      Wires
@@ -344,9 +355,10 @@ the platform directly.
 What was not checked
 --------------------
 
-- The Liberty views differ from their own netlists with SPEF by more than 20 ps at
-  many ports (``make check-views``, R10/T10), for the reasons given under "Views and
-  corners". Hold on the block's outputs must be timed with the netlist and SPEF.
+- The Liberty views were compared with their netlists and SPEF only at the conditions
+  at which they were calibrated (see "Views and corners"), and only in the functional
+  mode. The top's own flow and sign-off read the partition's longest-path libraries
+  only, so hold across a partition's outputs rests on flat timing.
 - The partition's outputs are driven by ``sg13g2_buf_1``, which gives slews up to
   0.58 ns at a neighbour's input, and the views take input slews as ideal. The top's
   0.3 ns setup margin and flat timing cover this inside the block. Stronger output

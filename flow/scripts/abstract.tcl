@@ -28,8 +28,8 @@ foreach corner $corners {
 # A routed partition's views are calibrated against its netlist with the
 # SPEF that sign-off reads. Views of a placed one stay as written, with the
 # same delays in both libraries.
+source $flow_dir/scripts/calibrate.tcl
 if { $::env(PREVIOUS_STAGE) eq "final" } {
-  source $flow_dir/scripts/calibrate.tcl
   set folder $level_dir/calibration
   file delete -force $folder
   file mkdir $folder
@@ -46,14 +46,7 @@ if { $::env(PREVIOUS_STAGE) eq "final" } {
     file delete $folder/${level}_$corner.spef
   }
 } else {
-  foreach corner $corners {
-    set file [open $abstract_dir/${level}_$corner.lib]
-    set text [read $file]
-    close $file
-    set file [open $abstract_dir/${level}_${corner}_min.lib w]
-    puts -nonewline $file [regsub {^library \((\w+)\)} $text {library (\1_min)}]
-    close $file
-  }
+  write_min_views $level $abstract_dir
 }
 puts "abstract: $abstract_dir/$level.lef"
 report_stage_time

@@ -1,10 +1,23 @@
 # Timing views brought to the netlist with SPEF
+
+# A written view serves as its own shortest-path library until calibrated.
+proc write_min_views { level folder } {
+  foreach corner { slow typ fast } {
+    set file [open $folder/${level}_$corner.lib]
+    set text [read $file]
+    close $file
+    set file [open $folder/${level}_${corner}_min.lib w]
+    puts -nonewline $file [regsub {^library \((\w+)\)} $text {library (\1_min)}]
+    close $file
+  }
+}
+
 # write_timing_model gives each output one arc, from its longest path, and
-# leaves the derate of the paths behind a check arc out. So every port is
-# timed both ways by the view check's own sessions, calibrate_view.py moves
-# the arc behind each port's worst figure by the difference, and the check
-# runs again on the result. The folder holds LEVEL.v, LEVEL_func.sdc and, per
-# corner, LEVEL_CORNER.spef and the written LEVEL_CORNER.lib, which is
+# leaves the derate of the paths behind a check arc out. So we time every
+# port both ways with the view check's own sessions, move the arc behind each
+# port's worst figure by the difference (calibrate_view.py), and run the
+# check again on the result. The folder holds LEVEL.v, LEVEL_func.sdc and,
+# per corner, LEVEL_CORNER.spef and the written LEVEL_CORNER.lib, which is
 # replaced by the calibrated pair LEVEL_CORNER.lib (longest paths) and
 # LEVEL_CORNER_min.lib (shortest paths).
 proc calibrate_views { level folder work { quad_views "" } } {
@@ -14,17 +27,10 @@ proc calibrate_views { level folder work { quad_views "" } } {
   file mkdir $work
   set corners { slow typ fast }
 
-  # The written view serves as its own shortest-path library at first.
   foreach corner $corners {
-    set view $folder/${level}_$corner.lib
-    file copy -force $view $work/${level}_${corner}_written.lib
-    set file [open $view]
-    set text [read $file]
-    close $file
-    set file [open $folder/${level}_${corner}_min.lib w]
-    puts -nonewline $file [regsub {^library \((\w+)\)} $text {library (\1_min)}]
-    close $file
+    file copy -force $folder/${level}_$corner.lib $work/${level}_${corner}_written.lib
   }
+  write_min_views $level $folder
 
   set check [list sta -no_init -exit $root/scripts/check_views.tcl]
   set settings [list LEVEL=$level VIEWS=$folder KIT_DIR=$kit_dir QUAD_VIEWS=$quad_views]

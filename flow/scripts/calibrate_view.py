@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Timing view of a level brought to its netlist with SPEF, port by port.
-
-write_timing_model gives each output one arc from its longest path, so the
-earliest arrival is that path's too, and its check arcs leave out the
-on-chip-variation derate of the paths behind them. We time both the view and
-the netlist with SPEF port by port (scripts/check_views.tcl) and move the arc
-that gives each port's worst figure by the difference. The view is written as
-two libraries: LEVEL_CORNER.lib with the longest paths' delays, for max
-analysis, and LEVEL_CORNER_min.lib with the shortest paths' delays, for min
-analysis. Both hold the same check arcs.
+"""Moves a view's arcs by the port figures of the view check (see calibrate.tcl).
 
     calibrate_view.py MAX_LIB MIN_LIB MODEL_PORTS LAYOUT_PORTS SDC OUT_MAX OUT_MIN
 """
