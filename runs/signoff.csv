@@ -20,16 +20,16 @@ skathi_bcr,bench_burst_spacing_cycles,2
 skathi_bcr,bench_cycles,6202
 skathi_bcr,bench_edges_per_cycle,128
 skathi_bcr,bench_log_updates_per_burst,1
-skathi_bcr,cell_area_um2,309274
+skathi_bcr,cell_area_um2,309085
 skathi_bcr,core_area_um2,1.03475e+07
 skathi_bcr,die_area_um2,1.04028e+07
-skathi_bcr,excepted_endpoints,4474
+skathi_bcr,excepted_endpoints,4466
 skathi_bcr,exceptions,10
-skathi_bcr,hold_slack_ns,0.083618
+skathi_bcr,hold_slack_ns,0.094449
 skathi_bcr,max_delays_ns,8
 skathi_bcr,period_ns,8.695
-skathi_bcr,power_mw,146.033
-skathi_bcr,setup_slack_ns,0.489179
+skathi_bcr,power_mw,146.076
+skathi_bcr,setup_slack_ns,0.222985
 skathi_bcr,synth_cells,13116
-skathi_bcr,timed_endpoints,18180
-skathi_bcr,wire_length_um,1.44269e+06
+skathi_bcr,timed_endpoints,18176
+skathi_bcr,wire_length_um,1.44186e+06

@@ -88,8 +88,13 @@ proc route_violations { report } {
 set violations [route_violations $level_dir/route_drc.rpt]
 puts "eco: $violations router violations left by the route"
 
-if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical >= $rc_margin && $violations == 0 } {
-  puts "eco: no setup, hold, capacitance, slew or router violation, database saved unchanged"
+# The route stage repairs antennas once after a capped route, and a net can
+# still break the rule (lane_phase[159] at 204 against 200 in run D3).
+set antennas [check_antennas]
+puts "eco: $antennas nets break an antenna rule after the route"
+
+if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical >= $rc_margin && $violations == 0 && $antennas == 0 } {
+  puts "eco: no setup, hold, capacitance, slew, router or antenna violation, database saved unchanged"
   file copy -force $level_dir/$::env(PREVIOUS_STAGE).odb $level_dir/eco.odb
   report_stage_time
   exit
@@ -202,7 +207,7 @@ if { $left > 0 } {
     odb::dbObstruction_destroy $blockage
   }
 }
-check_antennas -report_file $level_dir/eco_antennas.rpt
+set antennas_after [check_antennas -report_file $level_dir/eco_antennas.rpt]
 global_connect
 
 # routed database first: extraction drops the router's patches
@@ -211,14 +216,16 @@ annotate_parasitics
 file delete $level_dir/eco_slow.spef $level_dir/eco_fast.spef
 
 # An ECO that leaves more router violations is not kept, nor one that leaves
-# as many and loses slack or adds overloaded drivers. Fewer router violations
+# as many and loses slack, adds overloaded drivers or antenna violations.
+# Fewer router violations
 # win over slack, which a later ECO can still repair.
 set electrical_after [load_margin]
 set violations_after [route_violations $level_dir/eco_drc.rpt]
 puts [format "eco: worst driver load %.3f of its limit left after the ECO" $electrical_after]
 puts "eco: $violations_after router violations after the ECO, $violations before"
+puts "eco: $antennas_after nets break an antenna rule after the ECO, $antennas before"
 set worse [expr { [total_negative_slack -max] < $setup_tns || [total_negative_slack -min] < $hold_tns
-                  || ($electrical_after < $electrical && $electrical_after < $rc_margin) }]
+                  || ($electrical_after < $electrical && $electrical_after < $rc_margin) || $antennas_after > $antennas }]
 if { $violations_after > $violations || ($violations_after == $violations && $worse) } {
   puts "eco: router violations, total negative slack or the worst driver load got worse, database saved unchanged"
   file copy -force $level_dir/$::env(PREVIOUS_STAGE).odb $level_dir/eco.odb
