@@ -289,8 +289,8 @@ delays and LEVEL_CORNER_min.lib the shortest paths' delays, and both carry the s
 check arcs. The chip reads the first for max analysis and the second for min analysis
 (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). A tool that takes one
 library per corner gets the longest paths only, which is optimistic for hold at the
-block's outputs. ``log_data`` is the case in point: its shortest path is 2.0 ns
-shorter than its longest at the slow corner.
+block's outputs. ``log_data`` is the case in point: at the slow corner its
+shortest-path arc lies up to 1.962 ns below its longest (run D3).
 
 Both libraries start as ``write_timing_model`` models and are then calibrated against
 the level's netlist and the SPEF that sign-off reads, in the functional mode. The
@@ -298,11 +298,11 @@ model gives each output one arc, from its longest path, and leaves the 5% on-chi
 variation of the paths behind an input out of its check arcs. So every port is timed
 both ways, and the arc behind the port's worst figure is moved by the difference. The
 partition's view is written in the flow's mode, with the scan controls free, and the
-calibration takes its ``rst_n`` arc from the functional path, which moves it by up to
-2.0 ns. The view check (``make check-views``) then times every port again from the
-delivered files. Note what that check can and cannot show. It confirms the delivered
-pair against the delivered netlist and SPEF, at ideal input transition and the SDC's
-output loads, where the views were calibrated. It does not test the arcs at other
+calibration takes its ``rst_n`` arc from the functional path, which moves it by
+2.024 ns at the slow corner (run D3). The view check (``make check-views``) then times
+every port again from the delivered files. Note what that check can and cannot show.
+It confirms the delivered pair against the delivered netlist and SPEF, at ideal input
+transition and the SDC's output loads, where the views were calibrated. It does not test the arcs at other
 slews and loads, and a partition input is modelled with an ideal slew. The top
 therefore repairs its own setup to 0.3 ns, and flat timing remains the reference for
 paths through a partition. Shift-mode figures through the partition's view are the
