@@ -6,14 +6,14 @@ Skathi-BCR reaches the chip as one hard block, ``skathi_bcr``. Inside it the fou
 (burst windows, skew unit, log readout and register ring node) in a strip along the
 north edge. The chip places the top's abstract and times the top's Liberty views, so the
 partitions never appear at the chip level. The figures below come from the ``make
-signoff`` release run R10 (``bcr_quad``) and T10 (``skathi_bcr``), and each names the output it was
-read from. Ports, latencies and registers are defined in the Skathi-BCR interface
+signoff`` release run R11 (``bcr_quad``) and T11 (``skathi_bcr``) of commit 8f18acb, and each
+names the output it was read from. Ports, latencies and registers are defined in the Skathi-BCR interface
 document.
 
 Outline and pins
 ----------------
 
-The block is 4077.12 x 2551.50 um, an aspect of 1.60:1 and a die of 10.403 mm2 (T10,
+The block is 4077.12 x 2551.50 um, an aspect of 1.60:1 and a die of 10.403 mm2 (T11,
 sign-off report). It is built in R0 and is placed that way, with the time-to-digital
 front end to its west and the DQ capture block to its east. No other orientation was
 checked. The south edge carries no pins.
@@ -32,7 +32,7 @@ north  ``scan_in[7:0]``                                   8      Metal2 and Meta
 north  ``scan_in[15:8]``                                  8      Metal2 and Metal4   x 3014.88 to 3028.32
 =====  =================================================  =====  ==================  ======================
 
-Every pin is 0.30 um wide and 1.0 um deep (T10, final DEF). On the west and east edges
+Every pin is 0.30 um wide and 1.0 um deep (T11, final DEF). On the west and east edges
 each height carries two pins, one on Metal3 and one on Metal5, at a pitch of 1.68 um
 with wider gaps between some lanes. The north pins alternate between Metal2 and Metal4 at 1.92 um. A lane's
 72 timestamp pins lie at the heights of the partition pins that take them, and its
@@ -67,8 +67,8 @@ Metal2-Metal5  signals of both levels and the block's signal pins, and in the
 TopMetal1      the partitions' supply straps, which are their supply pins, the
                lane-phase pass-through of the partitions, the top's straps in the
                strip, channels and margins, and top-level signals
-TopMetal2      the block's supply straps, which are its supply pins, and 6,084 um
-               of top-level signal wire (T10, sign-off report)
+TopMetal2      the block's supply straps, which are its supply pins, and 10,422 um
+               of top-level signal wire (T11, sign-off report)
 =============  ==================================================================
 
 The chip routes around the outline and brings its supplies to the TopMetal2 straps.
@@ -81,7 +81,7 @@ Power
 The block has one supply domain with the pins ``VDD`` and ``VSS``. Inside each
 partition the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are tied to ``VDD`` and
 ``VSS``, so the SRAM arrays run on the core supply. The supply pins are the top's
-horizontal TopMetal2 straps (T10, final DEF). Heights are strap centres from the die's
+horizontal TopMetal2 straps (T11, final DEF). Heights are strap centres from the die's
 south edge.
 
 =====  =====  ==============================================  ========  ======================================
@@ -108,51 +108,52 @@ figures are of the 1.20 V typical supply (sign-off report of each level).
 ================  ======  ===============  ===============
 Level             Budget  VDD              VSS
 ================  ======  ===============  ===============
-bcr_quad (R10)    2.0%    0.08% (0.95 mV)  0.18% (2.12 mV)
-skathi_bcr (T10)  1.0%    0.68% (8.19 mV)  0.06% (0.71 mV)
+bcr_quad (R11)    2.0%    0.08% (0.95 mV)  0.18% (2.12 mV)
+skathi_bcr (T11)  1.0%    0.68% (8.19 mV)  0.06% (0.76 mV)
 ================  ======  ===============  ===============
 
-The top's worst VDD point is an input buffer on the west edge (``input7363`` at 8.61,
-597.07 um). Note that sign-off held both nets ideal over their TopMetal2 pin shapes,
+The top's worst VDD point is an input buffer on the west edge (``input7494`` at 17.25,
+574.73 um). Note that sign-off held both nets ideal over their TopMetal2 pin shapes,
 so the drop along the straps themselves, each about 4 mm long, and in the chip's grid
-is not in these figures. The block draws 146.0 mW at the typical corner on
-the testbench's workload run (T10), and one partition on its own draws 33.8 mW (R10).
+is not in these figures. The block draws 146.1 mW at the typical corner on
+the testbench's workload run (T11), and one partition on its own draws 33.8 mW (R11).
 
 Clocks
 ------
 
 ``core_clk`` enters on ``clk`` at 115 MHz (8.695 ns). The pin feeds two things. One is
-the partitions' clock branches, four chains of sg13g2_buf_16 along the channels, all
-laid about 2,585 um long so that they arrive together. The other is the top's own tree,
-behind 16 sg13g2_buf_16 stages that delay it onto the partitions' registers (T10,
-final netlist). Insertion delays from the ``clk`` pin are given in ns, as the
+the partitions' clock branches, four chains of sg13g2_buf_16 along the channels, which
+reach the four ``clk`` pins within 0.10 ns of each other at the slow corner. The other is
+the top's own tree, behind 16 sg13g2_buf_16 stages that delay it onto the partitions'
+registers (T11, final netlist). Insertion delays from the ``clk`` pin are given in ns, as the
 mean with the range in parentheses:
 
 ==============================================  ======================  =====  ======================
 Point                                           Slow                    Typ    Fast
 ==============================================  ======================  =====  ======================
-top's ``core_clk`` registers                    3.032 (2.960 to 3.148)  1.925  1.329 (1.298 to 1.400)
-partitions' ``clk`` pins                        1.341 to 1.415          n/m    0.599 to 0.637
+top's ``core_clk`` registers                    3.032 (2.922 to 3.143)  1.925  1.328 (1.283 to 1.393)
+partitions' ``clk`` pins                        1.334 to 1.431          n/m    0.594 to 0.651
 registers behind a partition's ``clk`` pin      1.686 (1.473 to 1.767)  1.048  0.692 (0.621 to 0.723)
-top's ``ring_clk`` registers                    0.901 (0.873 to 1.016)  0.561  0.374 (0.362 to 0.424)
+top's ``ring_clk`` registers                    0.903 (0.883 to 1.014)  0.562  0.374 (0.366 to 0.422)
 ==============================================  ======================  =====  ======================
 
-The means at the top come from the T10 sign-off report, and the ranges and the
-partitions' pins from the T10 clock-tree check on extracted wires, which did not read
-the typical corner (n/m, not measured). The row behind a partition's pin is R10's
-clock-tree check, with the typical mean from R10's sign-off report.
+The means at the top come from the T11 sign-off report, and the ranges and the
+partitions' pins from the T11 clock-tree check on extracted wires, which did not read
+the typical corner (n/m, not measured). The row behind a partition's pin is R11's
+clock-tree check, with the typical mean from R11's sign-off report.
 
 The port budgets count from the mean at the top's registers,
 because the partitions' registers are hidden behind their timing views. Flat, no
 insertion to the partitions' registers was reported. Adding the two partition rows
 gives only an estimate, because the partition's own figure was read with a
 sg13g2_buf_4 at its ``clk`` pin, while in the block a buf_16 branch drives it. The edge
-at that pin matters. The partition's abstract, which reads the pin with an ideal edge,
-puts the same registers at 1.443 ns slow, 0.907 ns typical and 0.612 ns fast (R10).
+at that pin matters. The partition's Liberty view, which takes an ideal edge at the
+pin, gives a latest clock tree path of 1.524 ns slow, 0.957 ns typical and 0.642 ns
+fast for a rising edge (R11).
 
 The SDC drives every input, ``clk`` included, from an sg13g2_buf_4, and every figure
 here assumes that edge at the ``clk`` pin. The transition itself was not reported in
-R10/T10. A slower edge from the chip's clock tree adds to the insertion. The uncertainty
+R11/T11. A slower edge from the chip's clock tree adds to the insertion. The uncertainty
 is 0.3 ns for setup and 0.05 ns for hold on both clocks in both modes, with 5% on-chip
 variation on cells and wires.
 
@@ -191,7 +192,7 @@ sit where a chain changes clock branch. A chain of N flip-flops shows the bit fr
 ``scan_in`` on ``scan_out`` after N rising edges, half a cycle after the last of them,
 so the tester samples ``scan_out`` before the next rising edge. The lengths come from
 scan_chains.txt of both levels, and every chain shifted on the final netlists in the
-shift simulation of R10 and T10.
+shift simulation of R11 and T11.
 
 =====  ===========================================  ==========  =======  ========
 Chain  Runs through                                 Flip-flops  Latches  Clock
@@ -290,7 +291,7 @@ check arcs. The chip reads the first for max analysis and the second for min ana
 (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). A tool that takes one
 library per corner gets the longest paths only, which is optimistic for hold at the
 block's outputs. ``log_data`` is the case in point: at the slow corner its
-shortest-path arc lies up to 1.962 ns below its longest (run D3).
+shortest-path arc lies up to 1.962 ns below its longest (T11).
 
 Both libraries start as ``write_timing_model`` models and are then calibrated against
 the level's netlist and the SPEF that sign-off reads, in the functional mode. The
@@ -299,7 +300,7 @@ variation of the paths behind an input out of its check arcs. So every port is t
 both ways, and the arc behind the port's worst figure is moved by the difference. The
 partition's view is written in the flow's mode, with the scan controls free, and the
 calibration takes its ``rst_n`` arc from the functional path, which moves it by
-2.024 ns at the slow corner (run D3). The view check (``make check-views``) then times
+2.024 ns at the slow corner (R11). The view check (``make check-views``) then times
 every port again from the delivered files. Note what that check can and cannot show.
 It confirms the delivered pair against the delivered netlist and SPEF, at ideal input
 transition and the SDC's output loads, where the views were calibrated. It does not test the arcs at other
@@ -324,8 +325,8 @@ capacitance by corner as shown. Slack at hand-off, in ns:
 Reading                                func setup  func setup  shift setup  hold
                                        slow        fast        slow         fast
 =====================================  ==========  ==========  ===========  =========
-``skathi_bcr`` sign-off (T10)          +0.489      +2.205      +3.544       +0.084
-flat, both levels (R10/T10)            +0.218      +2.074      +2.347       +0.084
+``skathi_bcr`` sign-off (T11)          +0.226      +2.240      +3.858       +0.094
+flat, both levels (R11/T11)            +0.051      +2.117      +1.915       +0.093
 =====================================  ==========  ==========  ===========  =========
 
 Technology set-up
@@ -375,4 +376,6 @@ What was not checked
   file.
 - No mode times scan capture (``test_mode`` high with ``scan_en`` low).
 - The split release of ``rst_n`` across its five synchronizers was not studied.
-- ``make signoff`` has not yet passed from start to end in one go (run R10/T10).
+- The top's repair aims at 0.3 ns of setup margin through the partitions' views and
+  stopped at +0.226 ns (T11). Flat timing reads +0.051 ns, because the partitions'
+  output views take the slew at a neighbour's input as ideal and the load as lumped.

@@ -57,4 +57,6 @@ D2     skathi_bcr  final report      +0.489       0.000       +0.084    0       
 R10    bcr_quad    release           +0.117       0.000       +0.093    0         0      741,409         r10_t10_release.rst
 T10    skathi_bcr  release           +0.489       0.000       +0.084    0         0      309,274         r10_t10_release.rst
 D3     skathi_bcr  make signoff      +0.223       0.000       +0.094    0         0      309,085         d3_calibrated_views.rst
+R11    bcr_quad    release           +0.117       0.000       +0.093    0         0      741,409         r11_t11_release.rst
+T11    skathi_bcr  release           +0.226       0.000       +0.094    0         0      309,090         r11_t11_release.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

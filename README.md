@@ -11,88 +11,84 @@ four 512x64 SRAMs each) and the top level `skathi_bcr`.
 
 ![skathi_bcr routed](doc/images/skathi_bcr_routed.png)
 
-The picture shows `skathi_bcr` after detailed routing (run T10 in runs/): the four
+The picture shows `skathi_bcr` after detailed routing (run T11 in runs/): the four
 partitions in the south, with the clock branches and the feeds to the south partitions
 in the channels, and the top-level units in the north strip.
 
-**Status: not signed off.** The release run (R10 and T10, from a clean clone of commit
-5013895 placed beside the locked limits) gave SIGNOFF PASS on `bcr_quad` and on
-`skathi_bcr` under the release bars, with the lock compared and the `die_area_um2`
-goals met, and flat timing across the hierarchy passes. Two own items fail, and
-signoff/pending lists them: the hand-off Liberty views differ from their own netlists
-with SPEF by more than 20 ps at many ports (view check), and the first pass of `make
-signoff` failed its sign-off steps, because it passed `--record` with `--release`. Its
-second pass on the same build failed only the view checks.
+**Status: signed off.** The release run R11/T11 (`make signoff SIGNOFF_FLAGS=--release`
+from a fresh clone of commit 8f18acb beside the locked limits, with an empty build
+folder) gave SIGNOFF PASS on `bcr_quad` and on `skathi_bcr` under the release bars,
+and every own script passed: 19 steps passed, 0 failed.
 
 ## Targets and results
 
 Sign-off figures are the `signoff` command's, with extracted wires and 5% OCV. Each
-row names the run and the commit that the run built.
+row names the run and the commit that the run built. R11 and T11 built 8f18acb.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput | 128 edges per cycle | 128 (bench `test=workload`) | T10 (cd34368) |
-| Log updates per burst | 1.0 | 1 | T10 (cd34368) |
-| Burst spacing | 2 cycles | 2 | T10 (cd34368) |
-| Timestamp to `rec_*` | 6 cycles, fixed | 6, equal to the reference model cycle for cycle (bench `test=latency`) | B1 (d51a322); bench passes in T10 |
-| Timestamp to NCO update | 5 cycles | 5, as above | B1 (d51a322); bench passes in T10 |
-| Burst end to log write-back | at most 6 cycles | 6, as above | B1 (d51a322); bench passes in T10 |
-| Core clock, slow corner | 8.695 ns | `bcr_quad` setup +0.117 ns; `skathi_bcr` +0.489 ns; flat +0.218 ns | R10 (5013895), T10 (cd34368) |
-| Hold, fast corner | met | `bcr_quad` +0.093 ns; `skathi_bcr` +0.084 ns; flat +0.084 ns | R10, T10 |
-| Scan shift, 20 MHz | met | setup +3.713 ns and +3.544 ns; flat +2.347 ns | R10, T10 |
-| Flow's reading against sign-off | within 20 ps (own target) | top +0.489 against +0.489179 ns, hold +0.084 against +0.083634 ns; partition +0.117 against +0.11722 ns | R10, T10 |
-| Hand-off views against their netlists | within 20 ps per port (own check) | **miss**: `bcr_quad` 448 of 1376 ports, `skathi_bcr` 1257 of 1806 at slow | R10, T10 |
-| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1, 53.7% routed; die 2.007 mm2 (goal at most 2.03) | R10 (5013895) |
-| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1; die 10.403 mm2 (goal at most 10.5) | T10 (cd34368) |
-| Channels | at most 25 um | 20.16 um | T10 |
-| SRAM clock advance | about 1.0 ns | 1.081 to 1.085 ns (slow corner, extracted) | R10 |
-| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.294 ns slow, 0.102 ns fast; `skathi_bcr` 0.188 ns slow, 0.103 ns fast (extracted) | R10, T10 |
-| SRAM read-data load | 64 fF (PDK) | 57.45 fF worst (`A_DOUT[30]`, slow corner) | R10 |
+| Throughput | 128 edges per cycle | 128 (bench `test=workload`) | T11 (8f18acb) |
+| Log updates per burst | 1.0 | 1 | T11 |
+| Burst spacing | 2 cycles | 2 | T11 |
+| Timestamp to `rec_*` | 6 cycles, fixed | 6, equal to the reference model cycle for cycle (bench `test=latency`) | B1 (d51a322); bench passes in T11 |
+| Timestamp to NCO update | 5 cycles | 5, as above | B1 (d51a322); bench passes in T11 |
+| Burst end to log write-back | at most 6 cycles | 6, as above | B1 (d51a322); bench passes in T11 |
+| Core clock, slow corner | 8.695 ns | `bcr_quad` setup +0.117 ns; `skathi_bcr` +0.226 ns; flat +0.051 ns | R11, T11 |
+| Hold, fast corner | met | `bcr_quad` +0.093 ns; `skathi_bcr` +0.094 ns; flat +0.093 ns | R11, T11 |
+| Scan shift, 20 MHz | met | setup +3.713 ns and +3.858 ns; flat +1.915 ns | R11, T11 |
+| Flow's reading against sign-off | within 20 ps (own target) | top +0.226 against +0.226124 ns, hold +0.094 against +0.094386 ns; partition +0.117 against +0.11722 ns | R11, T11 |
+| Hand-off views against their netlists | within 20 ps per port (own check) | 0 ports over at every corner: `bcr_quad` 1376 ports, `skathi_bcr` 1806 | R11, T11 |
+| Partition outline | about 2:1 at 53% | 2003.52 x 1001.70 um, 2.00:1, 53.7% routed; die 2.007 mm2 (goal at most 2.03) | R11 |
+| Block outline | about 1.6:1 | 4077.12 x 2551.50 um, 1.60:1; die 10.403 mm2 (goal at most 10.5) | T11 |
+| Channels | at most 25 um | 20.16 um | T11 |
+| SRAM clock advance | about 1.0 ns | 1.081 to 1.085 ns (slow corner, extracted) | R11 |
+| Register skew (own limit 0.30 ns) | | `bcr_quad` 0.294 ns slow, 0.102 ns fast; `skathi_bcr` 0.221 ns slow, 0.109 ns fast (extracted) | R11, T11 |
+| SRAM read-data load | 64 fF (PDK) | 57.45 fF worst (`A_DOUT[30]`, slow corner) | R9; R10 and R11 rebuilt the partition to the same sign-off figures |
 | Loop gains at reset | stable with margin | `kp` 6, `ki` 12: 7.9 dB gain margin, largest root 0.945 (`doc/loop_gains.py`) | B4 (2d908b8) |
-| Loop operating range | stated as a condition of use | 488 ppm, edges 16 u to 239 u between relocks; bench runs `loop_hold`, `loop_edge`, `loop_beyond` pass | B4 (2d908b8); T10 |
-| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R10, T10 |
-| Reset, four-state | no control output unknown | pass (`make reset-sim`) | T10 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | R10, T10 |
-| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` 100% and 100%; `bcr_quad` 93.3% and 80% | R10, T10 |
-| Withdrawn 1024x64 macro | in no netlist | none in the 6 synthesized, final and hand-off netlists; an instance fails synthesis | R10, T10; K1 (1e430d9) |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.08% VDD, 0.18% VSS; `skathi_bcr` 0.68% VDD, 0.06% VSS | R10, T10 |
-| Antennas | clean | 0 nets at both levels; the top's check reads the partition inputs' gate area | R10, T10 |
-| Detailed routing | clean | 0 violations at both levels | R10, T10 |
-| DRC and LVS | clean | 0 markers from the kit's 590 rules and LVS clean at both levels | R10, T10 |
-| Pin orders | as committed | rebuilt from the routed DEF and equal | T10 |
-| Power at the workload | | 146.0 mW for the block at the typical corner, of which 33.8 mW per partition | R10, T10 |
+| Loop operating range | stated as a condition of use | 488 ppm, edges 16 u to 239 u between relocks; bench runs `loop_hold`, `loop_edge`, `loop_beyond` pass | B4 (2d908b8); T11 |
+| Scan | every flop on a chain | 4 of 4 and 20 of 20 chains shift on the final netlists | R11, T11 |
+| Reset, four-state | no control output unknown | pass (`make reset-sim`) | T11 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | R11, T11 |
+| Bench mutants caught | 85% of 30, 70% of 20 in control | `skathi_bcr` 100% and 100%; `bcr_quad` 93.3% and 80% | R11, T11 |
+| Withdrawn 1024x64 macro | in no netlist | none in the 6 synthesized, final and hand-off netlists; an instance fails synthesis | R11, T11; K1 (1e430d9) |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | `bcr_quad` 0.08% VDD, 0.18% VSS; `skathi_bcr` 0.68% VDD, 0.06% VSS | R11, T11 |
+| Antennas | clean | 0 nets at both levels; the top's check reads the partition inputs' gate area | R11, T11 |
+| Detailed routing | clean | 0 violations at both levels | R11, T11 |
+| DRC and LVS | clean | 0 markers from the kit's 590 rules and LVS clean at both levels | R11, T11 |
+| Pin orders | as committed | rebuilt from the routed DEF and equal | T11 |
+| Power at the workload | | 146.1 mW for the block at the typical corner, of which 33.8 mW per partition | R11, T11 |
 
 ### Size
 
 The requirements estimate about 81,000 placed instances. The first synthesis (run S1)
 measured the partition at 2.5 times its plan, with `LOOP_TAPS` moving it by less than
 1%, and the plan corrects the planned size to that measure (Skathi-BCR plan, "Sizes").
+Placed instances are the sign-off command's placed-cell figure.
 
 | Level | Planned, as the plan corrected it | Synthesized cells | Placed instances | Run |
 |---|---|---|---|---|
-| `bcr_quad`, each | 42,990 | 46,136 | 53,900 | R10 |
-| `skathi_bcr` top | 13,000 (S1 measured 11,864, within it) | 13,116 | 18,499 | T10 |
-| Block (four partitions and the top) | 184,960 | 197,660 | 234,099 | R10, T10 |
+| `bcr_quad`, each | 42,990 | 46,136 | 53,900 | R11 |
+| `skathi_bcr` top | 13,000 (S1 measured 11,864, within it) | 13,116 | 18,513 | T11 |
+| Block (four partitions and the top) | 184,960 | 197,660 | 234,113 | R11, T11 |
 
 ## Release 1.0
 
-The release commit is cd34368. Its run is R10 and T10 (runs/r10_t10_release.rst):
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone beside the locked limits,
-started from 5013895 at 03:35 UTC on 2026-12-22, built both levels, the views and the
-pin orders and ran its 19 steps in 73 minutes. Its two sign-off steps refused `--record` with `--release`,
-so they ran by hand on the same build: `bcr_quad --release` gave SIGNOFF PASS (30
-passed), the top's record was renewed (commit 1aae7dc), and `skathi_bcr --release` on
-cd34368 gave SIGNOFF PASS (32 passed, with the pin orders rebuilt) at 05:23 UTC. Flat
-timing then passed with no miss. A second pass of the recipe on the same build, at
-commit ea4b83f with its fix, gave SIGNOFF PASS at both levels under the release bars
-and ended 17 passed, 2 failed in 35 minutes at 06:05 UTC, the two view checks failing.
-The repository keeps no tags, so this section is the record of the release.
+The release commit is 8f18acb. Its run is R11 and T11 (runs/r11_t11_release.rst):
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit beside the
+locked limits, started at 14:00 UTC on 2026-12-22 with an empty build folder. It built
+both levels from synthesis to GDS with the ECOs, the hand-off views and the pin
+orders, gave SIGNOFF PASS at both levels under the release bars, and passed every own
+script (view checks, withdrawn-macro search, floorplan and clock-tree checks, flat
+timing, reset and scan simulations, self-tests). It ended `19 passed, 0 failed in
+87 min` at 15:27 UTC. The repository keeps no tags, so this section is the record of
+the release. Commits after 8f18acb change only records and documents.
 
-Closed: timing at both levels and flat, DRC, LVS, antennas, IR drop, the die-area
-goals, the pin orders, the hand-off views with their read-back checks, and the
-withdrawn-macro search. Open: the view check (the Liberty models cannot give an
-output's earliest arrival or the OCV of input checks), and one `make signoff` that
-builds from an empty folder and passes every step in one go.
+Closed: every target in the table above, the hand-off views with their check, the pin
+orders, the withdrawn-macro search and the integration notes. Open items are the
+weaknesses that doc/integration.rst lists under "What was not checked". The largest
+are that the top's setup margin is +0.226 ns through the views and +0.051 ns flat,
+short of the 0.3 ns that its repair aims at, and that the views were calibrated at
+ideal input slew and in the functional mode only.
 
 ## RTL freeze
 
@@ -147,17 +143,26 @@ fail.
 
 ## Hand-off
 
-`make views` writes the views of each level into build/views/skathi_bcr/ and
-build/views/bcr_quad/: the GDS, the LEF abstract with antenna data on every signal pin,
-Liberty timing views at the slow, typical and fast corners with the limits of each
-pin's driver or loads, the Verilog netlist, the SPEF of each corner, the SDC of each
-mode (`func` and `shift`, resolved so that they need no file of ours) and the DEF.
-The chip places the top's LEF and times the top's Liberty. The pin orders for the
-neighbours are committed in pins/west.csv (time-to-digital front end), pins/east.csv
-(DQ capture block) and pins/north.csv, written by `make pin-orders` from the routed
-DEF, and sign-off compares them with the ones it rebuilds. The technology set-up
-script is flow/setup_kit.sh (`make kit`). doc/integration.rst gives the outline, power
-hook-up, clocks, resets, scan chains, port budgets and what was not checked.
+`make views` writes the views of each level into build/views/LEVEL/, where LEVEL is
+`skathi_bcr` or `bcr_quad`. `make signoff` builds them on its way and checks them.
+
+| File | Contents |
+|---|---|
+| LEVEL.gds | layout |
+| LEVEL.lef | abstract with pins, obstructions by layer and antenna data on every signal pin |
+| LEVEL_CORNER.lib, LEVEL_CORNER_min.lib | Liberty pair per corner (slow, typ, fast), longest and shortest paths, with the limits of each pin's driver or loads |
+| LEVEL.v | Verilog netlist |
+| LEVEL_CORNER.spef | parasitics per corner |
+| LEVEL_func.sdc, LEVEL_shift.sdc | constraints per mode, resolved so that they need no file of ours |
+| LEVEL.def | placed and routed design |
+
+The chip places the top's LEF and times the top's Liberty pairs. The pin orders for
+the neighbours are committed in pins/west.csv (time-to-digital front end),
+pins/east.csv (DQ capture block) and pins/north.csv, written by `make pin-orders` from
+the routed DEF, and sign-off compares them with the ones it rebuilds. The technology
+set-up script is flow/setup_kit.sh (`make kit`). doc/integration.rst gives the
+outline, power hook-up, clocks, resets, scan chains, port budgets, which views and
+corners to use, and what was not checked.
 
 ## Documents
 
