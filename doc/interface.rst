@@ -192,6 +192,43 @@ burst end ``E`` to log write-back              6 cycles: the SRAM write is at ed
 read command to first burst word               ``read_latency`` cycles (register ``WINDOW_CTRL``)
 =============================================  =========================
 
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously, also while their clock is
+stopped, and every register of the domain is reset at once. Each is released through
+one two-flop synchronizer at the top, ``u_core_reset`` on ``clk`` and ``u_ring_reset`` on
+``ring_clk``.
+
+The core domain's release is stated from edge ``F``, the rising ``clk`` edge at which
+the first stage of ``u_core_reset`` takes the 1. ``F`` is the first or the second edge
+after ``rst_n`` rises, depending on how close to an edge the rise comes, and the
+design cannot fix which. The partitions' own synchronizers take the top's synchronized
+reset, so every part leaves reset at a fixed offset from ``F``:
+
+=================================================  ===============  ================
+Part                                               Leaves reset at  First input cycle
+=================================================  ===============  ================
+top: window generator, skew unit, log readout,     edge ``F+1``     ``F+1``
+register ring core half, node 0
+each partition: lanes, log, nodes 1 to 4           edge ``F+3``     ``F+3``
+=================================================  ===============  ================
+
+A part that leaves reset at edge ``F+k`` first changes its registers at edge
+``F+k+1``, so it first samples its inputs in cycle ``F+k``. A read command at the
+``seq_*`` pins in cycle ``F+1`` is therefore taken, and the first timestamp word that a
+lane takes is the one at the ``ts_*`` pins in cycle ``F+3``. The words in cycles
+``F+1`` and ``F+2`` are never in a window, because the earliest burst starts in cycle
+``F+7`` (``L`` is at least 6).
+
+The top acts on no partition in the two cycles in which it runs alone. The first
+announcement on the window bus comes in cycle ``F+4`` or later. Log updates follow
+windows, and a readout, like every register access, starts over the register ring,
+whose ring half accepts no frame until it has seen the core-reset flag clear, at
+least two ``ring_clk`` edges after edge ``F+2``. The skew unit reads the lanes' phases
+only in windows. With ``test_mode`` high both synchronizer levels are bypassed, and
+the whole core domain follows ``rst_n``.
+
 Burst windows
 -------------
 
@@ -292,7 +329,8 @@ are in cycle ``w+5``:
 - ``rec_edge_mask = m_w``;
 - ``rec_lock = {locked, word w was in a window}``.
 
-After reset all lane outputs are zero until edge 6 after the first word.
+After a core reset all lane outputs are zero until edge ``F+9``, edge 6 after the
+first word that the lanes take (see "Resets").
 
 Burst statistics
 ~~~~~~~~~~~~~~~~
@@ -473,9 +511,9 @@ Crossing and resets
 
 The request and acknowledge cross by a four-phase handshake with held data, each through a
 two-flop synchronizer. Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its own domain. The core domain leaves reset at the second ``clk`` edge after
-``rst_n`` rises, and a transfer in the next cycle is taken. The ring domain likewise leaves
-reset at the second ``ring_clk`` edge after ``ring_rst_n`` rises.
+synchronizer of its own domain. The core domain's top leaves reset at edge ``F+1`` (see
+"Resets"), and a transfer in the next cycle is taken. The ring domain leaves reset at the
+second ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 Each domain also learns of the other's reset. The assertion of the other reset sets a flag
 asynchronously, and the flag is then synchronized and used as a synchronous clear:

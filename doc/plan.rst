@@ -272,6 +272,78 @@ ring alone               The ring side forgets its frame. The core side lets a c
                          until it has seen the request low.
 =======================  =========================================================
 
+Reset release
+~~~~~~~~~~~~~
+
+In release 1.0 ``rst_n`` reached five synchronizers, the top's ``u_core_reset`` and
+one ``bcr_reset_sync`` in each partition. A rise of ``rst_n`` close to a ``clk`` edge
+lets each of them resolve on that edge or the next, so a partition could leave reset
+a cycle before or after the top and the other partitions. The reset study
+(``make reset-study-selftest``) shows what that does. Its bench binds into every
+``bcr_sync`` whose input rises near the edge, forces each first stage early or late
+in all 32 patterns, and compares the ports with the reference model cycle for cycle.
+On release 1.0 the two patterns in which all five agree pass and the 30 splits fail.
+
+====================================  ===================================================
+Interface between top and partition   A partition one cycle early or late
+====================================  ===================================================
+lanes and ``rec_*``                   Differs. A late partition misses the first word: at
+                                      edge 6 its lanes show ``rec_period`` 0 and
+                                      ``rec_edge_mask`` 0 where the model has ``0x800``
+                                      and the word's mask. An early one takes a word the
+                                      model does not, and shows ``rec_period`` ``0x800``
+                                      at edge 5.
+window bus                            Nothing seen. ``L`` is at least 6, so the first
+                                      announcement comes at least three cycles after the
+                                      top's release.
+log update and readout                Nothing seen. Updates follow windows, and a readout
+                                      starts from a register write over the ring.
+register ring node and reset flags    Nothing seen. The ring half takes no frame until
+                                      its synchronized core-reset flag clears, two
+                                      ``ring_clk`` edges after the release, and the flags
+                                      live at the top only.
+skew unit's reference lane            Nothing seen. The skew unit reads lane phases only
+                                      in windows.
+scan                                  Unchanged. ``test_mode`` bypasses every
+                                      synchronizer.
+====================================  ===================================================
+
+In every split the log, the statistics, the window bus, ``log_*`` and ``ring_out``
+matched the model. A user would see only the lane outputs in the first cycles after
+a reset, but they could differ from partition to partition and from reset to reset,
+which the specification cannot state.
+
+Release 1.1 therefore decides the release in one place. The partitions' ``rst_n``
+pins take the top's synchronized reset (after its ``test_mode`` mux), so the
+partitions' synchronizers see a synchronous input and all four release on the same
+edge. The top then leaves reset two edges before the partitions. There were two ways
+to deal with that lead:
+
+- keep it and state it, with the release given as offsets from the edge ``F`` on which
+  ``u_core_reset``'s first stage takes the 1 (top at ``F+1``, partitions at ``F+3``);
+- or delay the top's own units by two further stages, behind their own ``test_mode``
+  bypass and stitched into a scan chain, so that all parts leave reset at ``F+3``.
+
+We kept the lead. The table above shows that the top acts on no partition in the two
+cycles in which it runs alone: the earliest window announcement is in cycle ``F+4``,
+and a ring access reaches a partition many cycles later. The only change a user sees
+is that the lanes take their first word in cycle ``F+3`` rather than ``F+1``, and
+since ``L`` is at least 6 no window can cover the two words lost. This form adds no
+cell, no scan flop and no crossing, so it can be made as a metal-only ECO on the
+routed top by re-rooting the partitions' branch of the ``rst_n`` tree at the
+synchronized reset. The second form would have added two flops, a mux and a chain
+change, moved the ring's core-reset flag and the reset crossing onto the delayed
+reset, and needed free space at the top for cells. The interface document gives the
+offsets under "Resets", and the reference model holds the lanes off for the first two
+words after a core reset.
+
+The new path, from ``u_core_reset``'s second stage to both flops of each partition's
+synchronizer, crosses the partitions' ``rst_n`` pins. The partition's timing view
+describes that pin as an asynchronous input (a maximum delay that ignores clock
+latency, with hold cut), so the top's sign-off cannot time recovery and removal into
+the partitions. Flat timing times it (``make flat-timing-eco``): recovery at the slow
+corner and removal at the fast corner, in the functional mode, on all eight flops.
+
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
