@@ -47,6 +47,24 @@ def top_settings():
     }
 
 
+# Release 1.1 is an ECO on release 1.0's routed top. Its RTL is the patched
+# copy that make eco-source writes; its layout starts from the top's final
+# database, whose stamp stands in for the stages before it.
+ECO_SOURCE = os.path.join(BUILD, "eco", "src")
+ECO_START = "skathi_bcr/final"
+
+
+def eco_settings():
+    files = sorted(glob.glob(os.path.join(ECO_SOURCE, "rtl", "*.sv")))
+    if not files:
+        sys.exit("run: no patched RTL in build/eco/src (make eco-source)")
+    return {"verilog": files, "sdc": os.path.join(ROOT, "constraints", "skathi_bcr.sdc")}
+
+
+def design_of(level):
+    return "skathi_bcr" if level == "skathi_bcr_eco" else level
+
+
 def openroad_stage(level, script, design_scripts=(), shared_scripts=()):
     own = [os.path.join(FLOW, level, name) for name in design_scripts]
     shared = [os.path.join(SCRIPTS, name) for name in shared_scripts]
@@ -59,8 +77,22 @@ def own_scripts(level, *names):
     return [name for name in names if os.path.exists(os.path.join(FLOW, level, name))]
 
 
+def eco_stages():
+    level = "skathi_bcr"
+    reset_eco = openroad_stage(level, "reset_eco.tcl", own_scripts(level, "route_preparation.tcl"))
+    reset_eco["start"] = os.path.join(BUILD, "skathi_bcr", "final.odb")
+    return [("synth", None, {"kind": "synth", "files": [os.path.join(FLOW, level, "config.mk")]}),
+            ("reset_eco", ECO_START, reset_eco),
+            ("eco", "reset_eco", openroad_stage(level, "eco.tcl", shared_scripts=READINGS + ["scale_spef.py"])),
+            ("final", "eco", openroad_stage(level, "final.tcl", shared_scripts=READINGS)),
+            ("final_report", "final", openroad_stage(level, "final_report.tcl", shared_scripts=READINGS + ["scale_spef.py"])),
+            ("gds", "final", {"kind": "gds", "files": [os.path.join(SCRIPTS, "gds.sh")]})]
+
+
 def stages(level):
     """Each stage as (name, after, settings); a stage starts from the database of the one after which it runs."""
+    if level == "skathi_bcr_eco":
+        return eco_stages()
     plan = [("synth", None, {"kind": "synth", "files": [os.path.join(FLOW, level, "config.mk")]}),
             ("floorplan", "synth", openroad_stage(level, "floorplan.tcl", ["floorplan.tcl"])),
             ("pins", "floorplan", openroad_stage(level, "pins.tcl", ["pins.tcl"])),
@@ -96,7 +128,7 @@ def chain_to(plan, target):
     by_name = {name: (after, stage) for name, after, stage in plan}
     chain = []
     name = target
-    while name is not None:
+    while name is not None and name != ECO_START:
         after, stage = by_name[name]
         chain.insert(0, (name, after, stage))
         name = after
@@ -120,7 +152,7 @@ def stamp_of(level, name, stage, upstream, settings):
         file_digest(path, digest)
     with open(os.path.join(KIT_DIR, "kit.stamp"), "rb") as handle:
         digest.update(handle.read())
-    if level == "skathi_bcr" and name == "synth":
+    if design_of(level) == "skathi_bcr" and name == "synth":
         abstract = os.path.join(BUILD, "bcr_quad", "abstract.stamp")
         if not os.path.exists(abstract):
             sys.exit("run: bcr_quad has no abstract yet (make quad-abstract)")
@@ -140,9 +172,9 @@ def run_logged(command, log, env):
 
 def run_synth(level, settings, env):
     work = os.path.join(BUILD, level, "orfs")
-    results = os.path.join(work, "results", "ihp-sg13g2", level, "base")
+    results = os.path.join(work, "results", "ihp-sg13g2", design_of(level), "base")
     make = ["make", "-f", os.path.join(FLOW_HOME, "Makefile"),
-            f"DESIGN_CONFIG={os.path.join(FLOW, level, 'config.mk')}",
+            f"DESIGN_CONFIG={os.path.join(FLOW, design_of(level), 'config.mk')}",
             f"WORK_HOME={work}", f"KIT_DIR={KIT_DIR}", f"BUILD_DIR={BUILD}",
             f"NUM_CORES={env['NUM_CORES']}"]
     if level == "bcr_quad":
@@ -154,7 +186,7 @@ def run_synth(level, settings, env):
     if code == 0:
         shutil.copy(os.path.join(results, "1_synth.odb"), os.path.join(BUILD, level, "synth.odb"))
         shutil.copy(os.path.join(results, "1_2_yosys.v"), os.path.join(BUILD, level, "synth.v"))
-        shutil.copy(os.path.join(work, "reports", "ihp-sg13g2", level, "base", "synth_stat.txt"),
+        shutil.copy(os.path.join(work, "reports", "ihp-sg13g2", design_of(level), "base", "synth_stat.txt"),
                     os.path.join(BUILD, level, "synth_stat.txt"))
     return code, elapsed
 
@@ -166,13 +198,15 @@ def run_stage(level, name, stage, settings, env):
         log = os.path.join(BUILD, level, f"{name}.log")
         return run_logged([stage["files"][0]], log, env)
     env = dict(env, STAGE=name, SDC_PATH=settings["sdc"])
+    if "start" in stage:
+        env["START_ODB"] = stage["start"]
     log = os.path.join(BUILD, level, f"{name}.log")
     return run_logged(["openroad", "-exit", "-no_init", "-threads", env["NUM_CORES"], stage["script"]], log, env)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=["bcr_quad", "skathi_bcr"])
+    parser.add_argument("level", choices=["bcr_quad", "skathi_bcr", "skathi_bcr_eco"])
     parser.add_argument("stage")
     parser.add_argument("--force", action="store_true", help="rerun the named stage")
     args = parser.parse_args()
@@ -184,14 +218,19 @@ def main():
     names = [name for name, _, _ in plan]
     if args.stage not in names:
         sys.exit(f"run: {args.level} has no stage {args.stage} ({' '.join(names)})")
-    settings = quad_settings() if args.level == "bcr_quad" else top_settings()
+    settings = {"bcr_quad": quad_settings, "skathi_bcr": top_settings, "skathi_bcr_eco": eco_settings}[args.level]()
     level_dir = os.path.join(BUILD, args.level)
     os.makedirs(level_dir, exist_ok=True)
-    env = dict(os.environ, LEVEL=args.level, FLOW_DIR=FLOW, BUILD_DIR=BUILD, LEVEL_DIR=level_dir,
+    env = dict(os.environ, LEVEL=design_of(args.level), FLOW_DIR=FLOW, BUILD_DIR=BUILD, LEVEL_DIR=level_dir,
                KIT_DIR=KIT_DIR, NUM_CORES=os.environ.get("NUM_CORES", "4"), TMPDIR="/tmp",
                QT_QPA_PLATFORM="offscreen")
 
     stamps = {None: ""}
+    if args.level == "skathi_bcr_eco":
+        start = os.path.join(BUILD, f"{ECO_START}.stamp")
+        if not os.path.exists(start):
+            sys.exit("run: release 1.0's top is not routed yet (make top-final)")
+        stamps[ECO_START] = open(start).read()
     for name, after, stage in chain_to(plan, args.stage):
         stamp = stamp_of(args.level, name, stage, stamps[after], settings)
         stamp_path = os.path.join(level_dir, f"{name}.stamp")

@@ -10,6 +10,9 @@
 #   SDC              constraints/skathi_bcr.sdc
 #   QUAD_SDC         constraints/bcr_quad.sdc
 #   QUAD_ABSTRACT    build/bcr_quad/abstract
+# RESET_PATH=1 also times the synchronized core reset into the partitions'
+# reset synchronizers (release 1.1): recovery at slow, removal at fast, in
+# func.
 # PARASITICS=none times the netlists without wires, to try the linking before
 # any extraction exists. Every mode and corner runs in sessions of its own,
 # at most THREADS (4) at a time, and leaves their logs in WORK
@@ -40,6 +43,7 @@ set top skathi_bcr
 set partitions { u_quad_nw u_quad_ne u_quad_sw u_quad_se }
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set path_count 10
+set reset_path [setting RESET_PATH 0]
 
 # slow with maximum RC, fast with minimum RC, as sign-off extracts them
 array set corner_name { slow slow_1p08V_125C fast fast_1p32V_m40C }
@@ -422,6 +426,53 @@ foreach { side check } { max setup min hold } {
     }
   }
   print_paths "$check inside a partition" $inside
+}
+
+# Reset release into the partitions
+# The partitions' rst_n views are asynchronous pins, so only flat timing sees
+# recovery and removal from the top's synchronizer into both flops of each
+# partition's synchronizer. A removal miss would release a partition an edge
+# early.
+if { $reset_path && $mode eq "func" } {
+  set launch [get_cells -quiet u_core_reset/u_sync/q*]
+  set ends [get_pins -quiet [lmap name $partitions { string cat $name /u_reset_sync/u_sync/*/RESET_B }]]
+  set side [expr { $corner eq "slow" ? "max" : "min" }]
+  set check [expr { $corner eq "slow" ? "recovery" : "removal" }]
+  if { [llength $launch] != 1 } {
+    miss reset "[llength $launch] cells match the launch u_core_reset/u_sync/q*, not 1"
+  } else {
+    set found [find_timing_paths -from $launch -to $ends -path_delay $side -group_path_count 100 \
+      -endpoint_path_count 1 -sort_by_slack]
+    set timed {}
+    set worst 1e9
+    foreach end $found {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      if { [dict exists $timed $endpoint] } {
+        continue
+      }
+      set slack [get_property $end slack]
+      dict set timed $endpoint $slack
+      set worst [expr { min($worst, $slack) }]
+      set cells {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if { ![get_property $pin is_port] && [get_property $pin direction] eq "output" } {
+          lappend cells [get_property [get_cells -of_objects $pin] ref_name]
+        }
+      }
+      puts [format "path reset %s: %s %.3f ns from %s to %s through %d cells (%s)" $check $mode_corner $slack \
+        [get_full_name $launch] $endpoint [llength $cells] [join $cells " "]]
+    }
+    if { [dict size $timed] < 2 * [llength $partitions] } {
+      miss reset "$check timed from [get_full_name $launch] to [dict size $timed] of [llength $ends]\
+        partition synchronizer flops, not [expr { 2 * [llength $partitions] }]"
+    } elseif { $worst < 0 } {
+      miss reset [format "%s worst slack %.3f ns into the partitions' synchronizers" $check $worst]
+    } else {
+      puts [format "ok   reset: %s %s worst slack %.3f ns on %d partition synchronizer flops" $mode_corner \
+        $check $worst [dict size $timed]]
+    }
+  }
 }
 
 # Endpoint count. The flat design must time the endpoints of the top alone
