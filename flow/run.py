@@ -226,7 +226,7 @@ def main():
                QT_QPA_PLATFORM="offscreen")
 
     stamps = {None: ""}
-    if args.level == "skathi_bcr_eco":
+    if args.level == "skathi_bcr_eco" and args.stage != "synth":
         start = os.path.join(BUILD, f"{ECO_START}.stamp")
         if not os.path.exists(start):
             sys.exit("run: release 1.0's top is not routed yet (make top-final)")
