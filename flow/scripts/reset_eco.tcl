@@ -62,16 +62,51 @@ foreach quad { u_quad_nw u_quad_ne u_quad_sw u_quad_se } {
   }
 }
 
+# new parents
+# core_rst_n already drives six loads, and the kit's fanout limit of 8 binds.
+# Each root goes to the nearest net with room: core_rst_n or the output of a
+# buffer of drive 4 or more that core_rst_n feeds directly.
+set max_fanout 8
+set parents [list $core_reset]
+foreach load [$core_reset getITerms] {
+  set inst [$load getInst]
+  if { ![$load isOutputSignal] && [regexp {^sg13g2_buf_(4|8|16)$} [[$inst getMaster] getName]] } {
+    lappend parents [[$inst findITerm X] getNet]
+  }
+}
+proc load_count { net } {
+  return [llength [lsearch -all -inline -not [lmap term [$net getITerms] { $term isOutputSignal }] 1]]
+}
+proc distance { net inst } {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  return [expr { abs($x1 - $x0) + abs($y1 - $y0) }]
+}
+
 # reconnection and reroute of the touched nets
 # The channel feeds to the south partitions are dont_touch, and keep it.
 global_route -start_incremental
 foreach input $roots {
   set root [$input getInst]
+  set parent ""
+  foreach net $parents {
+    if { [load_count $net] < $max_fanout && ($parent eq "" || [distance $net $root] < [distance $parent $root]) } {
+      set parent $net
+    }
+  }
+  if { $parent eq "" } {
+    fail "reset eco: no net of the synchronized reset has room for [$root getName]"
+  }
   set held [$root isDoNotTouch]
   $root setDoNotTouch 0
   $input disconnect
-  $input connect $core_reset
+  $input connect $parent
   $root setDoNotTouch $held
+  puts [format "reset eco: %s now on %s (%s), %.1f um from its driver, %d loads" [$root getName] [$parent getName] \
+    [[[$parent getFirstOutput] getInst] getName] [um [distance $parent $root]] [load_count $parent]]
+  if { [lsearch -exact $touched $parent] < 0 } {
+    lappend touched $parent
+  }
 }
 foreach net $touched {
   if { [$net getWire] ne "NULL" } {
