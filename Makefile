@@ -349,7 +349,7 @@ flat-timing-selftest:
 	grep -q "MISS paths: func slow: no setup inside a partition path" $(FLAT_SELFTEST)/single.txt
 	! $(FLAT_CASE) SDC=tests/cases/flat_timing/cut.sdc WORK=$(FLAT_SELFTEST)/cut $(FLAT_STA) > $(FLAT_SELFTEST)/cut.txt
 	cat $(FLAT_SELFTEST)/cut.txt
-	grep -q "MISS endpoints: func slow: 22 timed flat, .* = 23, but 1 timed alone is not timed flat, first u_quad_ne/state/D" \
+	grep -q "MISS endpoints: func slow: 22 timed flat, .* = 23, but 1 timed alone is not timed flat: u_quad_ne/state/D" \
 	  $(FLAT_SELFTEST)/cut.txt
 	! $(FLAT_CASE) SDC=tests/cases/flat_timing/open.sdc WORK=$(FLAT_SELFTEST)/open $(FLAT_STA) > $(FLAT_SELFTEST)/open.txt
 	cat $(FLAT_SELFTEST)/open.txt

@@ -161,15 +161,38 @@ proc fail { check text } {
   exit 1
 }
 
-# An endpoint counts when it has a setup or a hold slack. Antenna diodes and
-# pins that lead nowhere in this mode are endpoints to the timer too, but
-# they have neither.
+# An endpoint counts when it has a setup or a hold slack and is a port or a
+# pin that its cell checks. Antenna diodes and pins that lead nowhere in
+# this mode are endpoints to the timer too, and a maximum delay from a port
+# gives them a slack, but no check stands behind it. They drop out when the
+# port's path becomes a clocked one, as the partitions' rst_n did in
+# release 1.1.
+proc checked_pins { lib_cell } {
+  global checked
+  set name [get_full_name $lib_cell]
+  if { ![info exists checked($name)] } {
+    set checked($name) {}
+    foreach edge [join [get_timing_edges -of_objects $lib_cell]] {
+      if { [sta::timing_role_is_check [$edge role]] && [$edge role] ne "width" } {
+        lappend checked($name) [lindex [split [$edge to_string] " "] end]
+      }
+    }
+  }
+  return $checked($name)
+}
 proc timed_endpoints { } {
   set ends {}
   foreach pin [sta::endpoints] {
-    if { [get_property $pin slack_max] ne "INF" || [get_property $pin slack_min] ne "INF" } {
-      lappend ends $pin
+    if { [get_property $pin slack_max] eq "INF" && [get_property $pin slack_min] eq "INF" } {
+      continue
     }
+    if { ![get_property $pin is_port] } {
+      set lib_cell [get_property [get_cells -of_objects $pin] liberty_cell]
+      if { $lib_cell eq "" || [lsearch -exact [checked_pins $lib_cell] [get_property $pin lib_pin_name]] < 0 } {
+        continue
+      }
+    }
+    lappend ends $pin
   }
   return $ends
 }
@@ -528,12 +551,12 @@ set sum [expr { $own(top) + [llength $partitions] * $own(quad) - $held }]
 set equation "$flat_count timed flat, $top alone $own(top) + [llength $partitions] x bcr_quad alone $own(quad)\
   - $held held constant by the top = $sum"
 if { [llength $extra] > 0 } {
-  miss endpoints "$equation, but [llength $extra] timed flat [are [llength $extra]] not timed alone,\
-    first [lindex $extra 0]"
+  miss endpoints "$equation, but [llength $extra] timed flat [are [llength $extra]] not timed alone:\
+    [join [lrange [lsort $extra] 0 9] { }][expr { [llength $extra] > 10 ? " ..." : "" }]"
 }
 if { [llength $lost] > 0 } {
-  miss endpoints "$equation, but [llength $lost] timed alone [are [llength $lost]] not timed flat,\
-    first [lindex $lost 0]"
+  miss endpoints "$equation, but [llength $lost] timed alone [are [llength $lost]] not timed flat:\
+    [join [lrange [lsort $lost] 0 9] { }][expr { [llength $lost] > 10 ? " ..." : "" }]"
 }
 if { [llength $extra] + [llength $lost] == 0 } {
   puts "ok   endpoints: $mode_corner $equation"
