@@ -10,6 +10,12 @@ signoff`` release run R11 (``bcr_quad``) and T11 (``skathi_bcr``) of commit 8f18
 names the output it was read from. Ports, latencies and registers are defined in the Skathi-BCR interface
 document.
 
+Release 1.1 changes only the reset wiring of the top, by a metal-only ECO on release
+1.0's routed top, with the partitions as released (see "Resets"). Its hand-off views
+are in build/views/skathi_bcr_eco/. Outline, pins, pin orders, supplies, clocks, scan
+chains and port budgets are those of release 1.0. Where a figure of the ECO top
+differs, run W2 gives it beside T11's.
+
 Outline and pins
 ----------------
 
@@ -167,19 +173,37 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, both active low.
-Either can be asserted at any time, also without a clock. Each is released through a
-two-flop synchronizer of its own domain, so the domain leaves reset at the second
-rising edge of its clock after the pin rises, and the clock must run for the release.
-The SDC bounds each reset pin to the registers with a maximum delay (see the port
-budgets) and cuts hold, and sign-off checks recovery and removal from the
-synchronizers' outputs. In test mode the synchronizers are bypassed, and the tester
-holds both resets high while it shifts.
+Either can be asserted at any time, also without a clock. Each is released through one
+two-flop synchronizer at the top, and the clock must run for the release. The ring
+domain leaves reset at the second rising ``ring_clk`` edge after ``ring_rst_n`` rises.
 
-Note that ``rst_n`` reaches five synchronizers, the top's and one in each partition. A
-release close to a ``clk`` edge can let them resolve on different edges, which would
-release a partition one cycle apart from the top. We have not studied whether that
-matters, and a release of ``rst_n`` timed away from the ``clk`` edge avoids the
-question.
+In release 1.1 one synchronizer decides the core domain's release. Call ``F`` the
+``clk`` edge at which its first stage takes the 1, which is the first or the second
+rising edge after ``rst_n`` rises. The top's units leave reset at edge ``F+1`` and all
+four partitions at edge ``F+3``, for any rise time of ``rst_n``, because the partitions'
+``rst_n`` pins take the top's synchronized reset and their own synchronizers see a
+synchronous input. A read command is taken from cycle ``F+1`` on, and the lanes take
+their first timestamp word in cycle ``F+3`` (Skathi-BCR interface, "Resets"). The
+chip therefore needs no timing of ``rst_n`` against ``clk``.
+
+The SDC bounds each reset pin to its synchronizer with a maximum delay and cuts hold,
+since the pins are asynchronous. Sign-off checks recovery and removal from each
+synchronizer's output to the registers that it resets within its own level: the top's
+two synchronizers in the top's sign-off, and each partition's in the partition's. The
+synchronizers' own inputs are not checked there. The path from the top's
+synchronized reset into the partitions' synchronizers crosses the partitions' ``rst_n``
+pins, whose timing view is that of an asynchronous input, so the top's sign-off does not
+time it. Flat timing does (``make flat-timing-eco``), with recovery at the slow corner
+and removal at the fast corner on all eight flops. Run W2 gave +4.662 ns of recovery
+(``u_quad_sw``) and +0.604 ns of removal (``u_quad_nw``).
+
+In test mode both synchronizer levels are bypassed and the whole core domain follows
+``rst_n``, and the tester holds both resets high while it shifts.
+
+In release 1.0 the partitions took ``rst_n`` from the port into their own
+synchronizers, so a release near a ``clk`` edge could let a partition leave reset a
+cycle apart from the top and from the others. The lanes of such a partition took
+their first word a cycle early or late (plan, "Reset release").
 
 Scan
 ----
@@ -375,7 +399,9 @@ What was not checked
   clock arrival. The SDC files of the hand-off folders are resolved and need no such
   file.
 - No mode times scan capture (``test_mode`` high with ``scan_en`` low).
-- The split release of ``rst_n`` across its five synchronizers was not studied.
+- The reset study forces the release one edge early or late in the RTL. It does not
+  model a synchronizer that takes longer than a cycle to resolve, and it releases
+  ``rst_n`` at one point before the edge with ``test_mode`` low.
 - The top's repair aims at 0.3 ns of setup margin through the partitions' views and
   stopped at +0.226 ns (T11). Flat timing reads +0.051 ns, because the partitions'
   output views take the slew at a neighbour's input as ideal and the load as lumped.

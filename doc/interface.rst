@@ -206,13 +206,12 @@ after ``rst_n`` rises, depending on how close to an edge the rise comes, and the
 design cannot fix which. The partitions' own synchronizers take the top's synchronized
 reset, so every part leaves reset at a fixed offset from ``F``:
 
-=================================================  ===============  ================
-Part                                               Leaves reset at  First input cycle
-=================================================  ===============  ================
-top: window generator, skew unit, log readout,     edge ``F+1``     ``F+1``
-register ring core half, node 0
-each partition: lanes, log, nodes 1 to 4           edge ``F+3``     ``F+3``
-=================================================  ===============  ================
+=========================================================  ===============  =================
+Part                                                       Leaves reset at  First input cycle
+=========================================================  ===============  =================
+top (windows, skew, readout, ring core half, node 0)       edge ``F+1``     ``F+1``
+each partition (lanes, log, its node)                      edge ``F+3``     ``F+3``
+=========================================================  ===============  =================
 
 A part that leaves reset at edge ``F+k`` first changes its registers at edge
 ``F+k+1``, so it first samples its inputs in cycle ``F+k``. A read command at the
@@ -395,12 +394,12 @@ Read-modify-write log
 Each partition keeps a log of 1,024 records of 128 bits, one per burst slot.
 Local lane ``l`` owns bits ``32l+31 : 32l`` of a record:
 
-==========  =====================================================
-Bits        Field
-==========  =====================================================
-``[11:0]``  edge count, summed over loops, modulo 4096
-``[31:12]`` offset, summed over loops, 20 bits signed, wrapping
-==========  =====================================================
+===========  =====================================================
+Bits         Field
+===========  =====================================================
+``[11:0]``   edge count, summed over loops, modulo 4096
+``[31:12]``  offset, summed over loops, 20 bits signed, wrapping
+===========  =====================================================
 
 The other figures are read from the snapshot registers.
 
@@ -578,44 +577,44 @@ with 1 and reads as stated.
 Top, node 0
 ~~~~~~~~~~~
 
-=======  ==================  ========================================================  =============
-Index    Name                Fields                                                    Reset
-=======  ==================  ========================================================  =============
-0x00     ``ID``              ``[31:0]`` 0x42435201                                    constant
-0x01     ``WINDOW_CTRL``     ``[4:0]`` read_latency (values below 6 read and act as 6),  latency 8,
-                             ``[8]`` enable                                            enable 1
-0x02     ``WINDOW_STATUS``   ``[0]`` a command was dropped (W1 clears)                 0
-0x03     ``SKEW_CTRL``       ``[3:0]`` reference lane                                  0
-0x04     ``SKEW_SNAP``       ``[9:0]`` slot, ``[16]`` armed (W1 arms and clears valid),  0
+=======  ==================  =============================================================  =============
+Index    Name                Fields                                                          Reset
+=======  ==================  =============================================================  =============
+0x00     ``ID``              ``[31:0]`` 0x42435201                                           constant
+0x01     ``WINDOW_CTRL``     ``[4:0]`` read_latency (values below 6 read and act as 6),      latency 8,
+                             ``[8]`` enable                                                  enable 1
+0x02     ``WINDOW_STATUS``   ``[0]`` a command was dropped (W1 clears)                       0
+0x03     ``SKEW_CTRL``       ``[3:0]`` reference lane                                        0
+0x04     ``SKEW_SNAP``       ``[9:0]`` slot, ``[16]`` armed (W1 arms and clears valid),      0
                              ``[17]`` valid
-0x05     ``READOUT_CTRL``    ``[1:0]`` partition (0 NW, 1 NE, 2 SW, 3 SE),              0
+0x05     ``READOUT_CTRL``    ``[1:0]`` partition (0 NW, 1 NE, 2 SW, 3 SE),                   0
                              ``[25:16]`` start slot
-0x06     ``READOUT_COUNT``   ``[10:0]`` records, 1 to 1024 (0 means 1024)              1
-0x07     ``READOUT_GO``      ``[0]`` W1 starts a run; reads 1 while busy              0
-0x10+3n  ``SKEW_MIN[n]``     lane ``n``'s smallest skew, 11 bits signed, sign-extended  0
-0x11+3n  ``SKEW_MAX[n]``     largest skew, sign-extended                               0
-0x12+3n  ``SKEW_SUM[n]``     sum of skews, 15 bits signed, sign-extended              0
-=======  ==================  ========================================================  =============
+0x06     ``READOUT_COUNT``   ``[10:0]`` records, 1 to 1024 (0 means 1024)                    1
+0x07     ``READOUT_GO``      ``[0]`` W1 starts a run; reads 1 while busy                     0
+0x10+3n  ``SKEW_MIN[n]``     lane ``n``'s smallest skew, 11 bits signed, sign-extended       0
+0x11+3n  ``SKEW_MAX[n]``     largest skew, sign-extended                                     0
+0x12+3n  ``SKEW_SUM[n]``     sum of skews, 15 bits signed, sign-extended                     0
+=======  ==================  =============================================================  =============
 
 Partition, nodes 1 to 4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=========  ================  ===========================================================  =============
-Index      Name              Fields                                                       Reset
-=========  ================  ===========================================================  =============
-0x00       ``ID``            ``[31:8]`` 0x424351, ``[1:0]`` position                     constant
-0x01       ``PREAMBLE``      ``[15:0]`` value, ``[31:16]`` care                           0x00FF0000
-0x02       ``LOOP``          ``[3:0]`` kp_shift, ``[7:4]`` ki_shift, ``[17:8]`` lock_tol,  kp 6, ki 12,
-                             ``[20]`` first_edge_falls                                    tol 64, 0
-0x03       ``STATUS``        ``[3:0]`` locked, one bit per local lane                     0
-0x04       ``SNAP``          ``[9:0]`` slot, ``[16]`` armed (W1 arms and clears valid),   0
-                             ``[17]`` valid
-0x10+5l    ``SNAP_COUNT[l]`` local lane ``l``: count                                     0
-0x11+5l    ``SNAP_OFFSET[l]`` offset, sign-extended                                      0
-0x12+5l    ``SNAP_FIRST[l]`` first                                                       0
-0x13+5l    ``SNAP_LAST[l]``  last                                                        0
-0x14+5l    ``SNAP_HIGH[l]``  high, sign-extended                                         0
-=========  ================  ===========================================================  =============
+=========  ==================  =============================================================  =============
+Index      Name                Fields                                                         Reset
+=========  ==================  =============================================================  =============
+0x00       ``ID``              ``[31:8]`` 0x424351, ``[1:0]`` position                        constant
+0x01       ``PREAMBLE``        ``[15:0]`` value, ``[31:16]`` care                             0x00FF0000
+0x02       ``LOOP``            ``[3:0]`` kp_shift, ``[7:4]`` ki_shift, ``[17:8]`` lock_tol,   kp 6, ki 12,
+                               ``[20]`` first_edge_falls                                      tol 64, 0
+0x03       ``STATUS``          ``[3:0]`` locked, one bit per local lane                       0
+0x04       ``SNAP``            ``[9:0]`` slot, ``[16]`` armed (W1 arms and clears valid),     0
+                               ``[17]`` valid
+0x10+5l    ``SNAP_COUNT[l]``   local lane ``l``: count                                        0
+0x11+5l    ``SNAP_OFFSET[l]``  offset, sign-extended                                          0
+0x12+5l    ``SNAP_FIRST[l]``   first                                                          0
+0x13+5l    ``SNAP_LAST[l]``    last                                                           0
+0x14+5l    ``SNAP_HIGH[l]``    high, sign-extended                                            0
+=========  ==================  =============================================================  =============
 
 Snapshots
 ~~~~~~~~~

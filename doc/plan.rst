@@ -451,16 +451,15 @@ wire runs straight. The south neighbour's lane phases pass on one TopMetal1 trac
 each (``dn_lane_phase`` bit i below ``up_lane_phase`` bit i + 44), because a jog over
 the SRAM strip finds no free Metal5 there.
 
-==========  ===========================================================  ======
-Edge        Pins and layers                                              Count
-==========  ===========================================================  ======
-west        ``ts_*`` on Metal3, ``thru_in`` on Metal5 at the same heights   576
-east        ``thru_out`` on Metal3, ``rec_*`` on Metal5                     420
-north       133 in the gap on Metal2 and Metal4, ``up_lane_phase`` (88)    221
+==========  ================================================================  ======
+Edge        Pins and layers                                                   Count
+==========  ================================================================  ======
+west        ``ts_*`` on Metal3, ``thru_in`` on Metal5 at the same heights     576
+east        ``thru_out`` on Metal3, ``rec_*`` on Metal5                       420
+north       133 in the gap on Metal2 and Metal4, ``up_lane_phase`` (88)       221
             on TopMetal1 above the east strip
-south       ``dn_*`` at the positions and layers of their ``up_*``          162
-            partners
-==========  ===========================================================  ======
+south       ``dn_*`` at the positions and layers of their ``up_*`` partners   162
+==========  ================================================================  ======
 
 Block
 ~~~~~
