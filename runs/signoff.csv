@@ -33,3 +33,20 @@ skathi_bcr,setup_slack_ns,0.222985
 skathi_bcr,synth_cells,13116
 skathi_bcr,timed_endpoints,18176
 skathi_bcr,wire_length_um,1.44186e+06
+skathi_bcr_eco,bench_burst_spacing_cycles,2
+skathi_bcr_eco,bench_cycles,6202
+skathi_bcr_eco,bench_edges_per_cycle,128
+skathi_bcr_eco,bench_log_updates_per_burst,1
+skathi_bcr_eco,cell_area_um2,309090
+skathi_bcr_eco,core_area_um2,1.03475e+07
+skathi_bcr_eco,die_area_um2,1.04028e+07
+skathi_bcr_eco,excepted_endpoints,4458
+skathi_bcr_eco,exceptions,10
+skathi_bcr_eco,hold_slack_ns,0.092557
+skathi_bcr_eco,max_delays_ns,8
+skathi_bcr_eco,period_ns,8.695
+skathi_bcr_eco,power_mw,146.077
+skathi_bcr_eco,setup_slack_ns,0.229838
+skathi_bcr_eco,synth_cells,13116
+skathi_bcr_eco,timed_endpoints,18176
+skathi_bcr_eco,wire_length_um,1.44227e+06

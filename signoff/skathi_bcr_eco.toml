@@ -156,3 +156,12 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The first recorded trial (run W2) rerouted 48 nets: the four nets whose pins
+# changed and 44 that the detailed router moved to clear the violations that
+# the new wires made, among them clock nets of the top strip and the SE
+# clock branch in the channel. The route repeats exactly at a fixed thread
+# count, so the trial's count is the bound.
+[[goal]]
+figure = "nets_rerouted"
+max = 48
