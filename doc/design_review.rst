@@ -178,3 +178,74 @@ the changed unit cycle by cycle. No fault could be shown.
      - Bench run ``test=snapshots`` and the sign-off bench, 7 of 7 runs (mutants and
        coverage in CI); sign-off timing of the top (run T3).
 
+
+Release 1.1: one reset release
+------------------------------
+
+The plan for release 1.1 (the partitions' ``rst_n`` pins driven from the top's
+synchronized reset, as a functional ECO on the routed top with the partitions as
+released) was read in the same way, against the released design and its sign-off
+configuration, before any change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new path into the partitions' synchronizers is timed by nothing at the
+       top. The partition's ``rst_n`` view is an asynchronous pin (maximum delay with
+       clock latency ignored, hold cut), so a removal miss at the fast corner would
+       release a partition one edge early and no sign-off figure would show it.
+     - high
+     - Flat timing judges the path, with the launch (``u_core_reset``'s second stage)
+       and the eight endpoints (both flops of each partition's synchronizer) named.
+       It fails below zero or on fewer than eight timed endpoints.
+     - ``make flat-timing-eco``: recovery +4.662 ns at slow and removal +0.604 ns at
+       fast, 8 of 8 flops timed (run W2). ``make flat-reset-selftest`` fails on release
+       1.0's netlists, where no endpoint is timed from the top's synchronizer.
+   * - E2
+     - The top leaves reset two edges before the partitions, while the model had one
+       release for the block, so ``rec_*`` would differ from the model after every
+       reset.
+     - high
+     - The plan keeps the lead and states it (plan, "Reset release"). The interface
+       gives the release per part, and the model's lanes take no word before the
+       third cycle after the top's release.
+     - The reset study on the patched copy (2 of 2 patterns pass) and the sign-off
+       bench of ``skathi_bcr_eco`` against the patched model (run W2: 14 of 14 bench
+       items on RTL and netlists, mutants caught 100% and 100% in control).
+   * - E3
+     - A fixed release edge cannot be promised for a rise of ``rst_n`` at the clock
+       edge, since the first stage may take it on that edge or the next.
+     - medium
+     - The release is stated as offsets from edge ``F``, at which ``u_core_reset``'s
+       first stage takes the 1: the top at ``F+1``, the partitions at ``F+3``.
+     - The reset study forces that stage early and late and checks the top and every
+       partition against the offsets (``make reset-study``, 2 of 2 patterns pass).
+   * - E4
+     - A split release cannot be run in the sign-off bench, whose runs repeat on
+       netlists that no bind reaches, and ``make reset-sim`` read rtl/ only.
+     - medium
+     - The reset study has a bench top of its own and runs in CI and in ``make
+       signoff``. ``make reset-sim-eco`` runs the four-state simulation on the
+       patched copy.
+     - ``make reset-study-selftest``: 30 of 32 patterns fail on release 1.0 and the 2
+       uniform ones pass. ``make reset-study`` and ``make reset-sim-eco`` pass on the
+       copy (run W2's build).
+   * - E5
+     - A detailed route after the ECO moves nets beyond the changed ones, so bounds on
+       ``nets_rerouted`` taken from the change alone would fail, and asking every 1.0
+       figure to hold is stricter than the limits.
+     - medium
+     - ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0 by
+       the change. The bound on ``nets_rerouted`` comes from the first recorded trial,
+       with its reason. Timing is judged against the locked limits and the ECO's own
+       record, with 1.0 and 1.1 side by side in the run record.
+     - The ``[frozen]`` check and goals of ``skathi_bcr_eco`` (run W2: 0 cells added, removed,
+       resized or moved, 48 nets rerouted), and the side-by-side
+       table in runs/w1_w2_reset_eco.rst.

@@ -7,7 +7,8 @@ the clock tree and extracted ones after routing; hold is at the fast corner. Row
 from the clock tree on carry the flow's reading, with the scan controls free, except
 that from run F1 on the ECO and the final report read sign-off's modes in sessions of
 their own. Sign-off runs carry the tool's own figures per mode. The DRC column of a
-run that stopped at the ECO counts the router's violations.
+run that stopped at the ECO counts the router's violations. "ECO top" is
+``skathi_bcr_eco``, the top of release 1.1.
 
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
 Run    Level       Stage reached     WNS (ns)     TNS (ns)    Hold      Overflow  DRC    Cell area um2   Record
@@ -59,4 +60,6 @@ T10    skathi_bcr  release           +0.489       0.000       +0.084    0       
 D3     skathi_bcr  make signoff      +0.223       0.000       +0.094    0         0      309,085         d3_calibrated_views.rst
 R11    bcr_quad    release           +0.117       0.000       +0.093    0         0      741,409         r11_t11_release.rst
 T11    skathi_bcr  release           +0.226       0.000       +0.094    0         0      309,090         r11_t11_release.rst
+W1     ECO top     stopped           n/a          n/a         n/a       0         no     n/a             w1_w2_reset_eco.rst
+W2     ECO top     full sign-off     +0.230       0.000       +0.093    0         0      309,090         w1_w2_reset_eco.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

@@ -15,7 +15,8 @@ The picture shows `skathi_bcr` after detailed routing (run T11 in runs/): the fo
 partitions in the south, with the clock branches and the feeds to the south partitions
 in the channels, and the top-level units in the north strip.
 
-**Status: signed off.** The release run R11/T11 (`make signoff SIGNOFF_FLAGS=--release`
+**Status: release 1.0 signed off; release 1.1 signed off on a development build and
+not yet released (see "Release 1.1").** The release run R11/T11 (`make signoff SIGNOFF_FLAGS=--release`
 from a fresh clone of commit 8f18acb beside the locked limits, with an empty build
 folder) gave SIGNOFF PASS on `bcr_quad` and on `skathi_bcr` under the release bars,
 and every own script passed: 19 steps passed, 0 failed.
@@ -70,6 +71,73 @@ Placed instances are the sign-off command's placed-cell figure.
 | `bcr_quad`, each | 42,990 | 46,136 | 53,900 | R11 |
 | `skathi_bcr` top | 13,000 (S1 measured 11,864, within it) | 13,116 | 18,513 | T11 |
 | Block (four partitions and the top) | 184,960 | 197,660 | 234,113 | R11, T11 |
+
+## Release 1.1
+
+Release 1.1 gives the block one reset release. In release 1.0 `rst_n` reached five
+two-flop synchronizers, the top's `u_core_reset` and one in each partition, and a rise
+of `rst_n` near a `clk` edge could let a partition leave reset a cycle apart from the
+top and from the others. The reset study (`make reset-study-selftest`) shows it on
+release 1.0's RTL: 30 of its 32 patterns fail, and in each the lanes of the partitions
+that resolved apart show their first `rec_period` and `rec_edge_mask` a cycle early or
+late against the reference model. Nothing else at the ports differed.
+
+In 1.1 the partitions' `rst_n` pins take the top's synchronized reset, so one
+synchronizer decides the release for the whole core domain. We kept the two-edge lead
+that this gives the top and stated it in the interface: from the edge `F` at which
+`u_core_reset`'s first stage takes the 1, the top leaves reset at `F+1` and every
+partition at `F+3`, and the lanes take their first word in cycle `F+3` (Skathi-BCR
+interface, "Resets"; plan, "Reset release"). The top acts on no partition in those two
+cycles, so the lead needs no added cell. The reference model's change and the RTL's
+are the patch eco/reset_release.patch, which make applies to a copy in build/eco/src.
+Release 1.0's RTL and build stay as they were.
+
+The change is a metal-only ECO on release 1.0's routed top (`make eco-gds`, stage
+`reset_eco`). It reconnects the four branch roots of the partitions' reset tree, each
+to the nearest net of the synchronized reset with room under the fanout limit, and
+reroutes the touched nets. The partitions keep release 1.0's netlist, layout, views
+and sign-off. `signoff/skathi_bcr_eco.toml` includes the locked `skathi_bcr` limits
+unchanged, with `[frozen]` from the 1.0 top (ports, pins, pin order, outline,
+placement, base layers and clock tree), `equiv` against the resynthesized ECO RTL, no
+`rst_n` crossing into the partitions, and goals on the `[frozen]` figures.
+
+**Status: signed off on a development build, not yet released.** The ECO top gave
+SIGNOFF PASS in run W2 (runs/w1_w2_reset_eco.rst), a development build that rebuilt
+release 1.0 from synthesis and applied the ECO stage by stage, and every own script
+for the ECO passed there. W2 ran without the release bars. The release run from a
+fresh clone (`make signoff SIGNOFF_FLAGS=--release`, which now builds release 1.0 and
+then the ECO) has not been run. From W2's stage times we expect it to take about three
+and a half hours.
+
+The `[frozen]` figures of W2: 0 cells added, 0 removed, 0 resized and 0 moved, and 48
+nets rerouted (the four changed nets and those that the detailed router moved beside
+them). Flat timing of the new path, from `u_core_reset`'s second stage to both flops of
+each partition's synchronizer: recovery +4.662 ns at the slow corner and removal
++0.604 ns at the fast corner, on 8 of 8 flops (W2, `make flat-timing-eco`).
+
+What release 1.0 left open and 1.1 does not touch stays open, as listed under "What was
+not checked" in doc/integration.rst: for example the top's setup margin through the
+views (+0.230 ns in W2) short of the 0.3 ns that its repair aims at.
+
+| Figure | Release 1.0 (T11, 8f18acb) | Release 1.1 (W2, 76e9897) |
+|---|---|---|
+| Core clock, slow corner, func setup | +0.226 ns | +0.230 ns |
+| Func setup, fast corner | +2.240 ns | +2.240 ns |
+| Scan shift setup, slow corner | +3.858 ns | +3.516 ns (the `rst_n` path through the bypass, now longer) |
+| Hold, fast corner | +0.094 ns | +0.093 ns |
+| TNS, every mode and corner | 0 | 0 |
+| Flat setup, func slow; flat hold, fast | +0.051 ns; +0.093 ns | +0.057 ns; +0.093 ns |
+| Flat reset recovery (slow) and removal (fast) into the partitions | not timed | +4.662 ns and +0.604 ns on 8 of 8 flops |
+| Static IR drop, VDD and VSS (1.0% top budget) | 0.68%, 0.06% | 0.68%, 0.06% |
+| DRC markers, LVS, antennas, router violations | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Hand-off views against their netlists | 0 of 1806 ports over 20 ps | 0 of 1806 ports over 20 ps |
+| Pin orders | rebuilt and equal | rebuilt and equal |
+| Withdrawn macro | none in 6 netlists | none in 9 netlists (the ECO's three added) |
+| Bench, mutants, coverage | pass; 100% and 100%; 100% lines and branches | pass; 100% and 100%; 100% lines and branches |
+| Scan | 20 of 20 chains shift | 20 of 20 chains shift on the ECO's final netlist |
+| Reset, four-state | pass | pass on the patched copy (`make reset-sim-eco`) |
+| Reset study | 30 of 32 patterns fail under a split | 2 of 2 patterns pass |
+| `[frozen]` | | 0 added, 0 removed, 0 resized, 0 moved; 48 nets rerouted (goal at most 48) |
 
 ## Release 1.0
 
