@@ -351,6 +351,8 @@ Reading                                func setup  func setup  shift setup  hold
 =====================================  ==========  ==========  ===========  =========
 ``skathi_bcr`` sign-off (T11)          +0.226      +2.240      +3.858       +0.094
 flat, both levels (R11/T11)            +0.051      +2.117      +1.915       +0.093
+release 1.1 top sign-off (W2)          +0.230      +2.240      +3.516       +0.093
+flat, release 1.1 (R11/W2)             +0.057      +2.117      +1.211       +0.093
 =====================================  ==========  ==========  ===========  =========
 
 Technology set-up
