@@ -300,43 +300,47 @@ module bcr_log
   // SRAM control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_enable_lo <= '0;
-      sram_enable_hi <= '0;
-      sram_write <= '0;
       ctrl_prefetch <= '0;
       ctrl_readout <= 1'b0;
       ctrl_half <= 1'b0;
       ctrl_bank <= 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        sram_addr[b] <= '0;
         ctrl_entry[b] <= '0;
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        sram_enable_lo[b] <= 1'b0;
-        sram_enable_hi[b] <= 1'b0;
-        sram_write[b] <= 1'b0;
-        ctrl_prefetch[b] <= 1'b0;
+        ctrl_prefetch[b] <= prefetch_go[b];
         ctrl_entry[b] <= prefetch_entry[b];
-        if (write_go[b]) begin
-          sram_enable_lo[b] <= 1'b1;
-          sram_enable_hi[b] <= 1'b1;
-          sram_write[b] <= 1'b1;
-          sram_addr[b] <= burst_slot[SLOT_W-1:1];
-        end else if (prefetch_go[b]) begin
-          sram_enable_lo[b] <= 1'b1;
-          sram_enable_hi[b] <= 1'b1;
-          sram_addr[b] <= entry_slot[prefetch_entry[b]][SLOT_W-1:1];
-          ctrl_prefetch[b] <= 1'b1;
-        end else if (readout_go && readout_bank == 1'(b)) begin
-          sram_enable_lo[b] <= !readout_half;
-          sram_enable_hi[b] <= readout_half;
-          sram_addr[b] <= readout_slot[SLOT_W-1:1];
-        end
       end
       ctrl_readout <= readout_go;
       ctrl_half <= readout_half;
       ctrl_bank <= readout_bank;
+    end
+  end
+
+  // No asynchronous reset on the macro pins: the macros sample them on their
+  // own earlier edge, and a clear landing inside that window could write a
+  // record to part of its address. Every request for an access is reset, so
+  // the enables fall at the first edge in reset.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      sram_enable_lo[b] <= 1'b0;
+      sram_enable_hi[b] <= 1'b0;
+      sram_write[b] <= 1'b0;
+      if (write_go[b]) begin
+        sram_enable_lo[b] <= 1'b1;
+        sram_enable_hi[b] <= 1'b1;
+        sram_write[b] <= 1'b1;
+        sram_addr[b] <= burst_slot[SLOT_W-1:1];
+      end else if (prefetch_go[b]) begin
+        sram_enable_lo[b] <= 1'b1;
+        sram_enable_hi[b] <= 1'b1;
+        sram_addr[b] <= entry_slot[prefetch_entry[b]][SLOT_W-1:1];
+      end else if (readout_go && readout_bank == 1'(b)) begin
+        sram_enable_lo[b] <= !readout_half;
+        sram_enable_hi[b] <= readout_half;
+        sram_addr[b] <= readout_slot[SLOT_W-1:1];
+      end
     end
   end
 
