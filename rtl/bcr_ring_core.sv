@@ -1,7 +1,7 @@
 // Core half of the register ring node. A synchronized request is copied into a
 // six-byte chain frame, which is shifted out onto the register chain and
 // shifted back in from its far end. The returned frame holds the read data
-// while the acknowledge is high. After a reset of either domain the half waits
+// until the next request is taken. After a reset of either domain the half waits
 // to see the request low before it takes a new one.
 module bcr_ring_core
   import bcr_pkg::*;
@@ -60,11 +60,24 @@ module bcr_ring_core
     end
   end
 
+  // The frame has no reset, because the ring half may still load the read
+  // data from it after a core reset (the acknowledge was already crossing).
+  always_ff @(posedge clk) begin
+    if (take) begin
+      frame <= {write ? request_data : 32'd0,
+                request_addr[7:0],
+                write, 1'b0, 3'b000, request_addr[10:8]};
+    end else if (state == SEND) begin
+      frame <= {8'd0, frame[FRAME_W-1:8]};
+    end else if (state == RETURN && chain_in_valid) begin
+      frame <= {chain_in_data, frame[FRAME_W-1:8]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       byte_count <= '0;
-      frame <= '0;
       drop <= 1'b0;
       acknowledge <= 1'b0;
       chain_out_valid <= 1'b0;
@@ -76,14 +89,10 @@ module bcr_ring_core
             byte_count <= '0;
             drop <= 1'b0;
             chain_out_valid <= 1'b1;
-            frame <= {write ? request_data : 32'd0,
-                      request_addr[7:0],
-                      write, 1'b0, 3'b000, request_addr[10:8]};
           end
         end
 
         SEND: begin
-          frame <= {8'd0, frame[FRAME_W-1:8]};
           if (byte_count == 3'(LAST_BYTE)) begin
             state <= RETURN;
             byte_count <= '0;
@@ -99,7 +108,6 @@ module bcr_ring_core
         // A ring reset lets the frame come back and drops it.
         RETURN: begin
           if (chain_in_valid) begin
-            frame <= {chain_in_data, frame[FRAME_W-1:8]};
             byte_count <= byte_count + 1'b1;
             if (byte_count == 3'(LAST_BYTE)) begin
               byte_count <= '0;

@@ -85,11 +85,26 @@ module bcr_ring_serial (
     endcase
   end
 
+  // The frame has no reset, because the core half may still take the request
+  // fields from it after a ring reset (the request was already crossing).
+  always_ff @(posedge ring_clk) begin
+    if (leave) begin
+      frame[HOP_W-1:0] <= frame[HOP_W-1:0] - 1'b1;
+      frame[FRAME_W-1] <= leave_ack;
+      if (leave_data) begin
+        frame[50:19] <= read_data;
+      end
+    end else if (state == RECEIVE && !frame_done) begin
+      frame <= {ring_in, frame[FRAME_W-1:1]};
+    end else if (state == SEND && !frame_done) begin
+      frame <= {1'b0, frame[FRAME_W-1:1]};
+    end
+  end
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       state <= IDLE;
       bit_count <= '0;
-      frame <= '0;
       request <= 1'b0;
       ring_out <= 1'b0;
     end else begin
@@ -103,7 +118,6 @@ module bcr_ring_serial (
 
         RECEIVE: begin
           if (!frame_done) begin
-            frame <= {ring_in, frame[FRAME_W-1:1]};
             bit_count <= bit_count + 1'b1;
           end else if (!leave) begin
             if (acknowledge) begin
@@ -125,7 +139,6 @@ module bcr_ring_serial (
         SEND: begin
           if (!frame_done) begin
             ring_out <= frame[0];
-            frame <= {1'b0, frame[FRAME_W-1:1]};
             bit_count <= bit_count + 1'b1;
           end else begin
             ring_out <= 1'b0;
@@ -148,11 +161,6 @@ module bcr_ring_serial (
         bit_count <= '0;
         request <= 1'b0;
         ring_out <= 1'b1;
-        frame[HOP_W-1:0] <= frame[HOP_W-1:0] - 1'b1;
-        frame[FRAME_W-1] <= leave_ack;
-        if (leave_data) begin
-          frame[50:19] <= read_data;
-        end
       end
     end
   end
