@@ -377,9 +377,11 @@ module skathi_bcr
   );
 
   // Partitions. The window bus enters both north partitions, which relay it south.
+  // Each partition takes the top's synchronized reset into its own
+  // synchronizer, so every partition leaves reset two edges after the top.
   bcr_quad u_quad_nw (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .up_position(2'(NW)),
@@ -432,7 +434,7 @@ module skathi_bcr
 
   bcr_quad u_quad_ne (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .up_position(2'(NE)),
@@ -485,7 +487,7 @@ module skathi_bcr
 
   bcr_quad u_quad_sw (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .up_position(2'(SW)),
@@ -538,7 +540,7 @@ module skathi_bcr
 
   bcr_quad u_quad_se (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .up_position(2'(SE)),
