@@ -150,59 +150,6 @@ pin-orders-selftest:
 	@echo "pin-orders-selftest: 8 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
-# Release 1.1: reset ECO on release 1.0's routed top
-# ---------------------------------------------------------------------------
-# The patched copy of the RTL and bench is written to build/eco/src, and the
-# ECO's stages start from the top's final database (top-final).
-ECO_SOURCE = build/eco/src
-
-.PHONY: eco-source $(addprefix eco-,synth reset_eco eco final final_report gds)
-eco-source:
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -s -d $(ECO_SOURCE) -p1 < eco/reset_release.patch
-	python3 scripts/eco_design.py designs/skathi_bcr.json $(ECO_SOURCE) > build/eco/skathi_bcr.json
-
-$(addprefix eco-,synth reset_eco eco final final_report gds): eco-%: eco-source
-	$(if $(filter synth,$*),,$(MAKE) top-final)
-	$(FLOW_RUN) skathi_bcr_eco $*
-
-# hand-off views of the ECO top in build/views/skathi_bcr_eco, with the
-# partition's views of release 1.0
-.PHONY: eco-views eco-pin-orders
-eco-views: eco-gds eco-final_report quad-abstract
-	LEVEL=skathi_bcr LEVEL_DIR=$(CURDIR)/build/skathi_bcr_eco VIEWS_DIR=$(CURDIR)/build/views/skathi_bcr_eco \
-	  BUILD_DIR=$(CURDIR)/build FLOW_DIR=$(CURDIR)/flow KIT_DIR=$(CURDIR)/build/kit/ihp-sg13g2 STAGE=views TMPDIR=/tmp \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/views.tcl \
-	  > build/skathi_bcr_eco/views.log 2>&1 || { tail -n 20 build/skathi_bcr_eco/views.log; exit 1; }
-	grep -E "^(sdc|lef|lib|stage) " build/skathi_bcr_eco/views.log
-
-eco-pin-orders:
-	python3 scripts/pin_orders.py --def build/skathi_bcr_eco/final.def --out build/pin_orders_eco
-
-# the project's own checks on the ECO top: its views, floorplan, clock tree
-# and scan chains, and the reset simulation of the patched copy
-.PHONY: eco-check-views eco-floorplan eco-clock-tree eco-scan-sim reset-sim-eco
-eco-check-views:
-	LEVEL=skathi_bcr VIEWS=build/views/skathi_bcr_eco WORK=build/check_views/skathi_bcr_eco $(VIEWS_STA)
-
-eco-floorplan:
-	LEVEL=skathi_bcr ODB=build/skathi_bcr_eco/final.odb openroad -exit -no_init scripts/check_floorplan.tcl
-
-eco-clock-tree:
-	LEVEL=skathi_bcr ODB=build/skathi_bcr_eco/final.odb SPEF=build/skathi_bcr_eco/final.spef \
-	  WORK=build/check_clock_tree/skathi_bcr_eco openroad -exit -no_init scripts/check_clock_tree.tcl
-
-# the ECO changes no scan cell, so release 1.0's chain file holds
-eco-scan-sim:
-	python3 scripts/scan_shift_sim.py build/skathi_bcr_eco/final.v build/skathi_bcr/scan_chains.txt \
-	  --partition-netlist $(SCAN_QUAD_NETLIST) --partition-chains $(SCAN_QUAD_CHAINS) --work build/scan_sim_eco/skathi_bcr
-
-reset-sim-eco: eco-source
-	bash scripts/reset_sim.sh --rtl $(ECO_SOURCE)/rtl --out build/reset_sim_eco
-
-# ---------------------------------------------------------------------------
 # Floorplan and scan targets
 # ---------------------------------------------------------------------------
 # FLOORPLAN_LEVEL and FLOORPLAN_ODB pick the database; the plan is flow/<level>/plan.tcl.
@@ -302,18 +249,19 @@ FLAT_STA = sta -no_init -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-selftest
 flat-timing:
-	WORK=$(FLAT_DIR) $(FLAT_STA)
+	RESET_PATH=1 WORK=$(FLAT_DIR) $(FLAT_STA)
 
-# release 1.1's top with its reset path into the partitions
-.PHONY: flat-timing-eco flat-reset-selftest
-flat-timing-eco:
-	TOP_NETLIST=build/signoff/skathi_bcr_eco/layout/final.v TOP_PARASITICS=build/signoff/skathi_bcr_eco/parasitics \
-	  RESET_PATH=1 WORK=build/flat_timing_eco $(FLAT_STA)
-
-# release 1.0's top, whose partitions take rst_n from the port, must fail the
-# reset path with no synchronizer flop timed from the top's reset register
+# The top's netlist with every partition's rst_n moved back onto the port, as
+# in release 1.0, must fail the reset path with no synchronizer flop timed
+# from the top's reset register.
+.PHONY: flat-reset-selftest
 flat-reset-selftest:
-	! RESET_PATH=1 MODES=func WORK=build/flat_reset_selftest $(FLAT_STA) > build/flat_reset_selftest.txt
+	mkdir -p build/flat_reset_selftest
+	perl -0pe 's/(bcr_quad\s+u_quad_\w+\s*\((?:(?!\);).)*?\.rst_n\()[^)]*\)/$${1}rst_n)/gs' \
+	  build/signoff/skathi_bcr/layout/final.v > build/flat_reset_selftest/skathi_bcr.v
+	test $$(grep -c "\.rst_n(rst_n)" build/flat_reset_selftest/skathi_bcr.v) -ge 4
+	! TOP_NETLIST=build/flat_reset_selftest/skathi_bcr.v RESET_PATH=1 MODES=func WORK=build/flat_reset_selftest \
+	  $(FLAT_STA) > build/flat_reset_selftest.txt
 	grep "reset" build/flat_reset_selftest.txt
 	grep -q "MISS reset: func slow: recovery timed from u_core_reset/u_sync/q.* to 0 of 8 partition synchronizer flops" \
 	  build/flat_reset_selftest.txt
@@ -439,8 +387,8 @@ reset-sim-selftest:
 # partitions two edges behind the top. The self-test runs release 1.0, which
 # must fail under a split and pass when all resolve alike.
 .PHONY: reset-study reset-study-selftest
-reset-study: eco-source
-	bash scripts/reset_study.sh --src $(ECO_SOURCE) --lag 2 --out build/reset_study/eco
+reset-study:
+	bash scripts/reset_study.sh --lag 2 --out build/reset_study/run
 
 reset-study-selftest:
 	bash scripts/reset_study.sh --selftest
@@ -448,25 +396,21 @@ reset-study-selftest:
 # ---------------------------------------------------------------------------
 # Full rebuild and sign-off
 # ---------------------------------------------------------------------------
-# Every level from synthesis to GDS and its views, then the release 1.1 ECO on
-# the top's routed database, then the sign-off command on the partition, the
-# released top and the ECO top, then the project's own scripts. The
-# partition's sign-off and the ECO's synthesis run beside the top's flow, since
-# they need only the partition's views, the two tops' sign-off runs side by
-# side, and the own scripts in three groups. Each step runs even when an
-# earlier one failed, and the summary counts them. SIGNOFF_FLAGS=--release
-# applies the release bars. A release run compares its figures with
-# runs/signoff.csv and may not write it, so it follows a recorded run of the
-# same inputs.
+# Every level from synthesis to GDS and its views, then the sign-off command
+# on the partition and the top, then the project's own scripts. The
+# partition's sign-off runs beside the top's flow, since it needs only the
+# partition's views, and the own scripts run in three groups. Each step runs
+# even when an earlier one failed, and the summary counts them.
+# SIGNOFF_FLAGS=--release applies the release bars. A release run compares its
+# figures with runs/signoff.csv and may not write it, so it follows a recorded
+# run of the same inputs.
 SIGNOFF_DIR = build/signoff_all
 QUAD_CORES ?= 14
 TOP_CORES ?= 8
 QUAD_SIGNOFF_CORES ?= 6
-TOP_SIGNOFF_CORES ?= 7
+TOP_SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD = $(if $(findstring --release,$(SIGNOFF_FLAGS)),,--record)
-# a recording run writes runs/signoff.csv, so the two tops then run in turn
-TOPS_SIDE_BY_SIDE = $(if $(SIGNOFF_RECORD),;,&)
 
 .PHONY: signoff
 signoff:
@@ -482,40 +426,26 @@ signoff:
 	step quad-flow $(MAKE) quad-gds quad-final_report quad-abstract NUM_CORES=$(QUAD_CORES); \
 	step quad-signoff signoff run signoff/bcr_quad.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(QUAD_SIGNOFF_CORES) & \
 	quad_signoff=$$!; \
-	step eco-synth $(MAKE) eco-synth NUM_CORES=$(TOP_CORES) & \
-	eco_synth=$$!; \
 	step top-flow $(MAKE) top-gds top-final_report NUM_CORES=$(TOP_CORES); \
 	step views $(MAKE) views NUM_CORES=$(TOP_CORES); \
 	step views-selftest $(MAKE) views-selftest; \
 	step pin-orders $(MAKE) pin-orders; \
-	wait $$eco_synth; \
-	step eco-flow $(MAKE) eco-gds eco-final_report NUM_CORES=$(TOP_CORES); \
-	step eco-views $(MAKE) eco-views NUM_CORES=$(TOP_CORES); \
-	step eco-pin-orders $(MAKE) eco-pin-orders; \
 	wait $$quad_signoff; \
-	step top-signoff signoff run signoff/skathi_bcr.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_CORES) $(TOPS_SIDE_BY_SIDE) \
-	step eco-signoff signoff run signoff/skathi_bcr_eco.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_CORES); \
-	wait; \
+	step top-signoff signoff run signoff/skathi_bcr.toml $(SIGNOFF_RECORD) $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_CORES); \
 	{ step quad-view-check $(MAKE) check-views LEVEL=bcr_quad; \
-	  step top-view-check $(MAKE) check-views LEVEL=skathi_bcr; \
-	  step eco-view-check $(MAKE) eco-check-views; } & \
+	  step top-view-check $(MAKE) check-views LEVEL=skathi_bcr; } & \
 	{ step flat-timing $(MAKE) flat-timing; \
-	  step flat-timing-eco $(MAKE) flat-timing-eco; \
 	  step flat-reset-selftest $(MAKE) flat-reset-selftest; } & \
 	step find-withdrawn $(MAKE) find-withdrawn; \
 	step quad-floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=bcr_quad FLOORPLAN_ODB=build/bcr_quad/final.odb; \
 	step top-floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=skathi_bcr FLOORPLAN_ODB=build/skathi_bcr/final.odb; \
-	step eco-floorplan $(MAKE) eco-floorplan; \
 	step quad-clock-tree $(MAKE) check-clock-tree LEVEL=bcr_quad CLOCK_TREE_ODB=build/bcr_quad/final.odb; \
 	step top-clock-tree $(MAKE) check-clock-tree LEVEL=skathi_bcr CLOCK_TREE_ODB=build/skathi_bcr/final.odb; \
-	step eco-clock-tree $(MAKE) eco-clock-tree; \
 	step reset-sim $(MAKE) reset-sim; \
-	step reset-sim-eco $(MAKE) reset-sim-eco; \
 	step reset-study $(MAKE) reset-study; \
 	step reset-study-selftest $(MAKE) reset-study-selftest; \
 	step quad-scan-sim $(MAKE) scan-sim SCAN_LEVEL=bcr_quad; \
 	step top-scan-sim $(MAKE) scan-sim SCAN_LEVEL=skathi_bcr; \
-	step eco-scan-sim $(MAKE) eco-scan-sim; \
 	step scan-sim-selftest $(MAKE) scan-sim-selftest; \
 	wait; \
 	passed=$$(cat $(SIGNOFF_DIR)/*.result | grep -c '^pass'); \
@@ -546,7 +476,6 @@ ci:
 	step reset-sim-selftest $(MAKE) reset-sim-selftest; \
 	step reset-study $(MAKE) reset-study; \
 	step reset-study-selftest $(MAKE) reset-study-selftest; \
-	step eco-function signoff run signoff/skathi_bcr_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function; \
 	step quad-place $(MAKE) quad-report; \
 	step floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=bcr_quad; \
 	step floorplan-selftest $(MAKE) check-floorplan-selftest; \

@@ -128,7 +128,8 @@ set_input_delay {*}$core -max 1.5 [get_ports {scan_en test_mode}]
 # core_clk and ring_clk crossings
 # Every path between the clocks goes through a two-flop bcr_sync (request,
 # acknowledge, reset flags) or is data held stable while the synchronized
-# control crosses. We bound them to one core_clk period less margin, so held
+# control crosses. The held data have no reset, so they stay stable through a
+# reset of either domain. We bound them to one core_clk period less margin, so held
 # data settle before the second synchronizer stage releases the control.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -4,7 +4,7 @@
 #   scripts/find_withdrawn.sh [NETLIST ...]
 #
 # With no argument it searches the synthesized and final netlists of both
-# levels and of the release 1.1 top, and the netlists of the hand-off views.
+# levels and the netlists of the hand-off views.
 # A missing or empty netlist fails, as does any instance of the macro.
 set -uo pipefail
 
@@ -13,8 +13,7 @@ if [ $# -gt 0 ]; then
   netlists=("$@")
 else
   netlists=(build/bcr_quad/synth.v build/bcr_quad/final.v build/views/bcr_quad/bcr_quad.v
-            build/skathi_bcr/synth.v build/skathi_bcr/final.v build/views/skathi_bcr/skathi_bcr.v
-            build/skathi_bcr_eco/synth.v build/skathi_bcr_eco/final.v build/views/skathi_bcr_eco/skathi_bcr.v)
+            build/skathi_bcr/synth.v build/skathi_bcr/final.v build/views/skathi_bcr/skathi_bcr.v)
 fi
 
 misses=0

@@ -175,12 +175,19 @@ if [ $selftest -eq 0 ]; then
   exit 0
 fi
 
-# Self-test on release 1.0. Both uniform patterns must pass and at least one
-# split must fail, and every failure must be a split.
+# Self-test on release 1.0's reset wiring, which the patch in tests/cases puts
+# back into a copy. Both uniform patterns must pass and at least one split
+# must fail, and every failure must be a split.
 work=${out:-build/reset_study/selftest}
 lag=0
-mkdir -p "$work"
-run_study . "$work" > "$work.txt" 2>&1
+copy=$work/src
+rm -rf "$copy"
+mkdir -p "$copy"
+if ! cp -r rtl tb "$copy"/ || ! patch -s -d "$copy" -p1 < tests/cases/reset_study/release_1_0.patch; then
+  echo "reset-study-selftest: FAIL (cannot make the release 1.0 copy)"
+  exit 1
+fi
+run_study "$copy" "$work" > "$work.txt" 2>&1
 status=$?
 cat "$work.txt"
 if [ ! -s "$work/results.txt" ]; then

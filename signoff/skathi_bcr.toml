@@ -89,21 +89,15 @@ reason = "four-phase handshake of the register ring, each direction through a tw
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.request_op", "u_ring.request_addr", "u_ring.request_data", "u_ring.read_data"]
-reason = "frame fields and read data are held from before the request or acknowledge rises until the other side has taken them"
+reason = "frame fields and read data are held from before the request or acknowledge rises until the other side has taken them, and neither frame register has a reset, so a reset of either domain leaves them as they are"
 
 # resets
-# The partitions are hardened, so their own reset synchronizers are found by
-# the partition's crossings check, not here.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_quad_nw.rst_n", "u_quad_ne.rst_n", "u_quad_sw.rst_n", "u_quad_se.rst_n"]
-reason = "each partition takes rst_n into its own two-flop bcr_reset_sync, which the partition's sign-off checks"
-
+# The partitions' rst_n pins take the synchronized core reset, a core_clk
+# register path that flat timing checks for recovery and removal.
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.u_sync.q", "u_ring_reset.u_sync.q"]
-reason = "each domain's synchronized reset sets the other domain's reset flag asynchronously, and the flag is synchronized there before it clears the handshake"
+reason = "each domain's synchronized reset clears its own request or acknowledge and sets the other domain's reset flag, single flags that the other domain takes only through a two-flop bcr_sync; no held field or read data has a reset"
 
 [[crossing]]
 scheme = "reset"
