@@ -152,7 +152,8 @@ All ports except ``ring_*`` belong to ``core_clk`` on ``clk``.
    * - ``test_mode``
      - in
      - 1
-     - test mode: reset synchronizers bypassed, clock gates open
+     - test mode: reset synchronizers bypassed, clock gates open. For scan test only. With it
+       high every gated register loads at every edge, so the block does not work functionally.
    * - ``scan_in``
      - in
      - 20
@@ -239,8 +240,8 @@ words and ends in cycle ``E = s + len - 1``.
 A command is taken when ``seq_valid`` is high, the window generator is enabled,
 the core domain is out of reset, and the burst starts at least two cycles after
 the start of the last taken burst and after its end (``s >= s_prev + 2`` and
-``s > E_prev``). Any other command is dropped and sets ``WINDOW_STATUS[0]``.
-``L`` can be 6 to 31, so at most 16 commands are in flight.
+``s > E_prev``). Any other command is dropped and sets ``WINDOW_STATUS[0]`` at
+edge ``c+2``. ``L`` can be 6 to 31, so at most 16 commands are in flight.
 
 Each taken burst is announced on the window bus in cycle ``s-3``, and its words
 are marked in cycles ``s`` to ``E``. A word is "in a window" when it is marked.
@@ -366,6 +367,8 @@ the strobe against the reset period, so the UI is ``256*(1+d)`` u and the edges 
 Condition                                   Limit
 ==========================================  ================================================
 ``LOOP`` settings                           ``kp`` 6, ``ki`` 12, ``lock_tol`` 64 (the reset values)
+edges                                       one in every slot of every word from the relock
+                                            word on
 frequency offset ``d``                      at most 16/32768 (488 ppm) either way, a UI of
                                             255.875 u to 256.125 u
 fine time of every edge, relock to relock   16 u to 239 u
@@ -377,7 +380,7 @@ first (windows back to back)                at 128 u at the relock word
 
 For edges without jitter inside this range, from the word after the relock word
 on, ``locked`` stays set and ``rec_phase`` is within 4 u of the time of the word's
-first edge. That time counts from the start of the word and is truncated to whole u.
+edge in slot 0. That time counts from the start of the word and is truncated to whole u.
 Jitter adds to ``|S|`` directly and can clear ``locked`` for single words.
 
 Beyond the range, an edge that has left its slot has an error about 256 u off. ``|S|``
@@ -442,8 +445,9 @@ Log readout port
 ----------------
 
 ``bcr_readout`` reads ``READOUT_COUNT`` records of the partition ``READOUT_CTRL.partition``,
-from slot ``READOUT_CTRL.start`` upwards (modulo 1024). Each record leaves as two beats on
-``log_data``: bits 63:0 first, then bits 127:64. The beats of one run leave in slot order.
+from slot ``READOUT_CTRL.start`` upwards (modulo 1024). A run takes ``READOUT_CTRL`` and
+``READOUT_COUNT`` as they stand when ``READOUT_GO`` takes effect. Each record leaves as two
+beats on ``log_data``: bits 63:0 first, then bits 127:64. The beats of one run leave in slot order.
 ``log_valid`` stays high until the beat is taken, and ``log_data`` does not change meanwhile.
 
 The readout has a four-beat buffer and keeps at most one read in flight. Its request register
@@ -489,8 +493,8 @@ frame on with ``hop - 1`` (modulo 64).
 - A frame that the node does not carry out leaves at once: ``ring_out`` is 1 from edge ``r53``,
   and the 52 bits follow at edges ``r54`` to ``r105``. ``ring_out`` is 0 again from edge ``r106``,
   and the node samples a new start bit from edge ``r106`` on.
-- A frame for the node while the core domain is in reset leaves as above with ``ack`` = 0. The
-  ring passes on, marked as not accepted, every frame for the block during a core reset.
+- A frame that the node would carry out leaves as above with ``ack`` = 0 while the core domain
+  is in reset. A frame with ``op`` 0 or 3 passes with its ``ack``, also during a core reset.
 - Otherwise the node raises its request to the core domain at the first edge from ``r53`` on
   at which the synchronized acknowledge is low. The access runs on the internal register chain.
   The acknowledge comes back through a two-flop synchronizer; let ``a`` be the ``ring_clk`` edge
@@ -522,7 +526,9 @@ Event                         Outcome
 ============================  ====================================================================
 core reset during an access   The ring half drops its request and sends the frame on with ``ack`` = 0.
                               A write may have landed before the reset; it has then been reset with
-                              the rest of the core domain.
+                              the rest of the core domain. If the ring half has seen the acknowledge
+                              before the flag, the frame leaves with ``ack`` = 1 and, for a read,
+                              the value read.
 ring reset during an access   The ring half forgets the frame. The core half lets its chain frame
                               finish (a write lands), discards the result, and takes no new request
                               until it has seen the request low.
@@ -622,15 +628,17 @@ Snapshots
 A burst's figures last only until the next burst, two cycles later, and a ring access takes
 microseconds, so each partition and the top hold a snapshot. Software writes the slot and arms
 it. The next burst of that slot to end, at ``E``, loads the snapshot at edge ``E+5``, sets valid
-and clears armed. The snapshot then holds until software arms it again. A burst that has
-already ended is still taken if the snapshot is armed at an edge before its load edge.
+and clears armed. The slot is compared at the load edge. The snapshot then holds until software
+arms it again. A burst that has already ended is still taken if the snapshot is armed at an edge
+before its load edge.
 
 In the partition the snapshot holds the burst statistics of its four lanes. In the top, for every
 word in a window, ``bcr_skew`` takes ``d_n = wrap11(rec_phase_n - rec_phase_ref)`` for each lane
 ``n`` (the reference lane's own is 0) and keeps the minimum, maximum and sum over the burst. The
 differences are registered before they are compared and summed, because the partitions' phases
 reach the top too late in the cycle for the whole update. The top's snapshot loads at edge
-``E+9``, one edge after the burst's last difference has been added.
+``E+9``, one edge after the burst's last difference has been added. The slot is compared at the
+load edge.
 
 Partition ports
 ---------------
@@ -784,6 +792,10 @@ last beat enters the buffer                         before.
 ``READOUT_COUNT`` above 1024                        That many records are read, wrapping over the slots.
 ``log_data`` while ``log_valid`` is low             Not defined, and not to be used.
 a log record that was never written                 Undefined (the SRAM powers up unknown).
+the log over a core reset                           Every record keeps its value. A burst whose edge
+                                                    ``E+5`` comes after the assertion is not written,
+                                                    and one whose edge ``E+5`` came before it is
+                                                    written whole at ``E+6``.
 the previous mask after a core reset                Zero, for the preamble history.
 the window generator after a core reset             No previous burst limits the next command.
 a frame passed on unchanged or turned away          It keeps its ``data``. A frame turned away during a

@@ -660,9 +660,12 @@ must cover the feedthrough as well:
   bits 43:0 (2.6 ns like any cascade input) and leaves as bits 87:44. Those
   bits get 8.395 - 2.6 - 1.0 = 4.795 ns, and bits 43:0, the partition's own,
   get the cascade output budget of 5.9 ns.
-- The scan chains follow the same pattern: ``up_scan_in`` as ``up_win_*``,
-  ``dn_scan_out`` as ``dn_win_*``, ``dn_scan_in`` as ``dn_lane_phase``, and
-  ``up_scan_out`` as ``up_lane_phase`` (bits 3:0 own, 7:4 passed on).
+- The scan chains take ``up_scan_in`` as ``up_win_*`` and ``dn_scan_out`` as
+  ``dn_win_*``. Each chain ends on a lockup latch that is open while the clock is
+  low, and its last bit leaves half a cycle after the edge. The chain ends
+  therefore get the budgets that a half-cycle launch from the end latch meets:
+  ``dn_scan_in`` 5.5 ns, ``up_scan_out[3:0]`` (own chains) 2.0 ns and
+  ``up_scan_out[7:4]`` (passed on) 1.0 ns.
 
 The top's part of every cascade path is then its 2.5 ns launch allowance
 toward a partition, or the receiving time that the partition's output budget
@@ -687,12 +690,14 @@ Ports                                                  Dir     Budget  Derivatio
 ``up_position``, ``up_reg_in_*``, ``up_rd_req``,       in      2.6     2.5 launch + 0.1 channel
 ``up_rd_south``, ``up_rd_half``, ``up_rd_slot``,
 ``dn_reg_in_*``, ``dn_rd_rvalid``, ``dn_rd_rdata``,
-``dn_lane_phase``, ``dn_scan_in``
+``dn_lane_phase``
 ``up_reg_out_*``, ``up_rd_rvalid``, ``up_rd_rdata``,   out     5.9     8.395 - 2.495 launch
 ``dn_reg_out_*``, ``dn_rd_req``, ``dn_rd_half``,
-``dn_rd_slot``, ``up_lane_phase[43:0]``,
-``up_scan_out[3:0]``
-``up_lane_phase[87:44]``, ``up_scan_out[7:4]``         out     4.795   8.395 - 2.6 - 1.0 feedthrough
+``dn_rd_slot``, ``up_lane_phase[43:0]``
+``up_lane_phase[87:44]``                               out     4.795   8.395 - 2.6 - 1.0 feedthrough
+``dn_scan_in``                                         in      5.5     half-cycle launch from the end latch
+``up_scan_out[3:0]``                                   out     2.0     half-cycle launch from the end latch
+``up_scan_out[7:4]``                                   out     1.0     half-cycle launch from the end latch
 ``rst_n``                                              in      8.0     ``set_max_delay``, asynchronous
 =====================================================  ======  ======  ===========================================
 
