@@ -261,6 +261,14 @@ synchronizer follows it. A short reset pulse is therefore held until the next ed
 cannot be missed, and the logic behind the synchronizer sees only a clean synchronous
 clear. Every flip-flop that the other domain samples changes only on its own clock.
 
+That holds through a reset too. The two frame registers of the ring node hold the
+request fields (ring half) and the read data (core half) while the other domain takes
+them, and the other domain learns of a reset only two of its own edges later. Neither
+frame register has a reset, so a reset of one side leaves the fields and the read
+data as they were. With a reset on them, a core reset just after the acknowledge had
+crossed returned ``ack`` = 1 with ``data`` = 0, and a ring reset just before the core
+took a write could land a mix of old and cleared fields.
+
 =======================  =========================================================
 Reset                    Outcome
 =======================  =========================================================
@@ -329,9 +337,9 @@ cycles in which it runs alone: the earliest window announcement is in cycle ``F+
 and a ring access reaches a partition many cycles later. The only change a user sees
 is that the lanes take their first word in cycle ``F+3`` rather than ``F+1``, and
 since ``L`` is at least 6 no window can cover the two words lost. This form adds no
-cell, no scan flop and no crossing, so it can be made as a metal-only ECO on the
-routed top by re-rooting the partitions' branch of the ``rst_n`` tree at the
-synchronized reset. The second form would have added two flops, a mux and a chain
+cell, no scan flop and no crossing, so release 1.1 could make it as a metal-only ECO on
+release 1.0's routed top, by re-rooting the partitions' branch of the ``rst_n`` tree at
+the synchronized reset. The RTL now holds the change. The second form would have added two flops, a mux and a chain
 change, moved the ring's core-reset flag and the reset crossing onto the delayed
 reset, and needed free space at the top for cells. The interface document gives the
 offsets under "Resets", and the reference model holds the lanes off for the first two
@@ -341,7 +349,7 @@ The new path, from ``u_core_reset``'s second stage to both flops of each partiti
 synchronizer, crosses the partitions' ``rst_n`` pins. The partition's timing view
 describes that pin as an asynchronous input (a maximum delay that ignores clock
 latency, with hold cut), so the top's sign-off cannot time recovery and removal into
-the partitions. Flat timing times it (``make flat-timing-eco``): recovery at the slow
+the partitions. Flat timing times it (``make flat-timing``): recovery at the slow
 corner and removal at the fast corner, in the functional mode, on all eight flops.
 
 SRAM clock advance
@@ -370,6 +378,15 @@ buffers. Without the buf_8 the routed advance came to 1.15 to 1.20 ns, at the ed
 of the 0.8 to 1.2 ns band (run C3). With it, run R9 reads 1.08 ns at the slow corner
 and 0.44 ns at the fast corner on extracted wires, where hold repair adds the buffers
 that the smaller advance leaves.
+
+The registers that drive ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR`` have no
+asynchronous reset. A reset is asserted at any time, and a clear landing between the
+macro edge and the end of its hold window (0.38 ns on ``A_MEN``, 0.85 ns on ``A_ADDR``
+at the slow corner) would write the record into a word that keeps only part of its
+address, or into one macro of the bank and not the other. The enables are loaded at
+every edge from the access requests, which are all reset, so they fall at the first
+edge in reset. A burst whose record was registered at ``E+5`` before the assertion is
+therefore still written whole at ``E+6``. The write data have no reset either.
 
 Modes, scan and clock gating
 ----------------------------
