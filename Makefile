@@ -446,6 +446,24 @@ reset-study-selftest:
 	bash scripts/reset_study.sh --selftest
 
 # ---------------------------------------------------------------------------
+# Reset crossing
+# ---------------------------------------------------------------------------
+# No register that the other clock domain samples, and no SRAM macro pin, may
+# change under a reset while it can be sampled. Icarus benches sweep a ring
+# reset across the core half's take of a write with wire delays on the request
+# fields, a core reset across the acknowledge's crossing, and a core reset
+# across a log write on macros whose clock leads by 1.0 ns. The self-test puts
+# the old RTL back from tests/cases/reset_crossing, and it must fail.
+RESET_CROSSING_DIR = build/reset_crossing
+
+.PHONY: reset-crossing reset-crossing-selftest
+reset-crossing:
+	bash scripts/reset_crossing.sh --out $(RESET_CROSSING_DIR)
+
+reset-crossing-selftest:
+	bash scripts/reset_crossing.sh --selftest --out $(RESET_CROSSING_DIR)
+
+# ---------------------------------------------------------------------------
 # Full rebuild and sign-off
 # ---------------------------------------------------------------------------
 # Every level from synthesis to GDS and its views, then the release 1.1 ECO on
@@ -546,6 +564,8 @@ ci:
 	step reset-sim-selftest $(MAKE) reset-sim-selftest; \
 	step reset-study $(MAKE) reset-study; \
 	step reset-study-selftest $(MAKE) reset-study-selftest; \
+	step reset-crossing $(MAKE) reset-crossing; \
+	step reset-crossing-selftest $(MAKE) reset-crossing-selftest; \
 	step eco-function signoff run signoff/skathi_bcr_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function; \
 	step quad-place $(MAKE) quad-report; \
 	step floorplan $(MAKE) check-floorplan FLOORPLAN_LEVEL=bcr_quad; \
