@@ -462,6 +462,7 @@ signoff:
 	step reset-sim $(MAKE) reset-sim; \
 	step reset-study $(MAKE) reset-study; \
 	step reset-study-selftest $(MAKE) reset-study-selftest; \
+	step reset-crossing $(MAKE) reset-crossing; \
 	step quad-scan-sim $(MAKE) scan-sim SCAN_LEVEL=bcr_quad; \
 	step top-scan-sim $(MAKE) scan-sim SCAN_LEVEL=skathi_bcr; \
 	step scan-sim-selftest $(MAKE) scan-sim-selftest; \
