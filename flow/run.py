@@ -8,6 +8,7 @@
 import argparse
 import glob
 import hashlib
+import json
 import os
 import shutil
 import subprocess
@@ -33,9 +34,17 @@ def rtl_files():
     return sorted(glob.glob(os.path.join(ROOT, "rtl", "*.sv")))
 
 
+# The partition's sources are those that its design file lists, so a change
+# to the top's RTL leaves the partition's stages up to date.
+def quad_rtl_files():
+    with open(os.path.join(ROOT, "designs", "bcr_quad.json")) as handle:
+        listed = {os.path.join(ROOT, name) for name in json.load(handle)["files"]}
+    return [path for path in rtl_files() if path in listed]
+
+
 def quad_settings():
     return {
-        "verilog": words("QUAD_VERILOG", rtl_files()),
+        "verilog": words("QUAD_VERILOG", quad_rtl_files()),
         "sdc": os.environ.get("QUAD_SDC") or os.path.join(ROOT, "constraints", "bcr_quad.sdc"),
     }
 

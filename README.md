@@ -191,21 +191,19 @@ The project needs these tools, all installed on the build machine:
 
 | Command | Does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage of the top, coverage of the partition, the prefetch proof, the reset simulation, the reset study and its self-test, the reset crossing benches and their self-test, lock, design and bench of the release 1.1 top, `bcr_quad` through placement with the flow checks, the floorplan check, the self-tests of the own checks, and `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels from synthesis to GDS, applies the release 1.1 ECO to the routed top, writes the hand-off views and the pin orders of both tops, runs `signoff` on `bcr_quad`, `skathi_bcr` and `skathi_bcr_eco`, and the own scripts below; each step is counted in the summary. `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make eco-STAGE` | One stage of the release 1.1 ECO (`synth`, `reset_eco`, `eco`, `final`, `final_report`, `gds`), on the patched copy of the RTL that `make eco-source` writes to build/eco/src |
-| `make eco-views`, `make eco-pin-orders` | The hand-off views and pin orders of the ECO top, in build/views/skathi_bcr_eco and build/pin_orders_eco |
+| `make ci` | The test command: lock, design, bench, mutants and coverage of the top, coverage of the partition, the prefetch proof, the reset simulation, the reset study and its self-test, the reset crossing benches and their self-test, `bcr_quad` through placement with the flow checks, the floorplan check, the self-tests of the own checks, and `signoff run --early` on both levels |
+| `make signoff` | Rebuilds both levels from synthesis to GDS, writes the hand-off views and the pin orders, runs `signoff` on `bcr_quad` and `skathi_bcr`, and the own scripts below; each step is counted in the summary. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make quad-STAGE`, `make top-STAGE` | One flow stage of a level and the stages before it that changed (`make help` lists them) |
 | `make views` | The hand-off views of both levels in build/views (below) |
 | `make check-views LEVEL=...` | Times a level's ports by its Liberty and by its netlist with SPEF at each corner and compares them port by port |
 | `make pin-orders` | Writes the pin orders from the top's routed DEF into build/pin_orders |
-| `make find-withdrawn` | Searches the synthesized, final and hand-off netlists of both levels and the ECO top for the withdrawn macro |
+| `make find-withdrawn` | Searches the synthesized, final and hand-off netlists of both levels for the withdrawn macro |
 | `make bench` | Builds and runs every testbench run with Verilator |
 | `make scan-sim SCAN_LEVEL=...` | Shift simulation through every scan chain of a level's final netlist |
-| `make reset-sim`, `make reset-sim-eco` | Four-state Icarus simulation: no control output unknown after reset, on rtl/ and on the patched copy |
-| `make reset-study` | Releases `rst_n` just before a `clk` edge with every synchronizer that sees it resolving early or late, on the patched copy, and compares the ports with the model and the release edges with the interface; its self-test must fail on release 1.0's RTL |
+| `make reset-sim` | Four-state Icarus simulation: no control output unknown after reset |
+| `make reset-study` | Releases `rst_n` just before a `clk` edge with every synchronizer that sees it resolving early or late, and compares the ports with the model and the release edges with the interface; its self-test must fail on release 1.0's reset wiring, which a patch in tests/cases/reset_study puts back in a copy |
 | `make reset-crossing` | Icarus benches that sweep a ring reset across the core half's take of a write, with wire delays spread over the request fields, a core reset across the acknowledge's crossing, and a core reset across a log write on macros whose clock leads the logic's by 1.0 ns and whose setup and hold windows are checked; every write must land whole or not at all. Its self-test must fail on the old RTL of the ring halves and the log, put back by the patches in tests/cases/reset_crossing |
-| `make flat-timing`, `make flat-timing-eco` | Both levels' final netlists and parasitics from the sign-off runs, timed flat in every mode and corner; for the ECO top also recovery and removal from the top's synchronized reset into the partitions' synchronizers |
+| `make flat-timing` | Both levels' final netlists and parasitics from the sign-off runs, timed flat in every mode and corner, with recovery and removal from the top's synchronized reset into the partitions' synchronizers |
 | `make check-floorplan`, `make check-clock-tree` | Utilization, outline, channels, pin edges, layers, register skew, insertion delay and SRAM clock advance |
 | `make kit-withdrawn` | Shows that an instance of the withdrawn macro fails synthesis |
 | `make wire-delays` | The buffered-wire estimates that the partition budgets rest on |
@@ -216,9 +214,7 @@ fail.
 ## Hand-off
 
 `make views` writes the views of each level into build/views/LEVEL/, where LEVEL is
-`skathi_bcr` or `bcr_quad`, and `make eco-views` those of the release 1.1 top into
-build/views/skathi_bcr_eco/, with the same file names. `make signoff` builds them on
-its way and checks them.
+`skathi_bcr` or `bcr_quad`. `make signoff` builds them on its way and checks them.
 
 | File | Contents |
 |---|---|
