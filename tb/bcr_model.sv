@@ -269,6 +269,8 @@ module bcr_model
   bit chain_dropped;
   int chain_read;
   bit acknowledge;
+  // A core reset leaves the read data alone, because the ring half still loads
+  // it when the acknowledge had already entered its synchronizer.
   int held_data;
   bit wait_request_low;
   bit request_first;
@@ -479,7 +481,6 @@ module bcr_model
     chain_dropped = 1'b0;
     chain_read = 0;
     acknowledge = 1'b0;
-    held_data = 0;
     wait_request_low = 1'b1;
     request_first = 1'b0;
     request_sync = 1'b0;
