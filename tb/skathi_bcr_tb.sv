@@ -435,6 +435,12 @@ module skathi_bcr_tb;
   bit ring_at_once;
   int last_delay;
 
+  // time of the ring_clk edge that sent the last returned start bit
+  realtime ring_edge_time;
+  realtime return_time;
+
+  always @(posedge ring_clk) ring_edge_time = $realtime;
+
   task automatic ring_access(input int op, input int hop, input int node, input int index, input logic [31:0] wdata,
                              output logic [31:0] rdata, output bit ack, output bit returned);
     logic [51:0] frame, back;
@@ -459,8 +465,10 @@ module skathi_bcr_tb;
     rdata = '0;
     waited = 53;
     while (!returned && waited < 2000 && !ring_abort) begin
-      if (ring_out === 1'b1) returned = 1'b1;
-      else begin
+      if (ring_out === 1'b1) begin
+        returned = 1'b1;
+        return_time = ring_edge_time;
+      end else begin
         @(negedge ring_clk);
         waited++;
       end
@@ -1264,10 +1272,8 @@ module skathi_bcr_tb;
   // ------------------------------------------------------------ run: resets
   longint release_cycle;
 
-  task automatic core_reset(int cycles);
-    @(posedge clk);
-    #1;
-    rst_n = 1'b0;
+  // rst_n rises after the given clk edges, and traffic planned before the reset is dropped
+  task automatic core_release(int cycles);
     repeat (cycles) @(posedge clk);
     #1;
     rst_n = 1'b1;
@@ -1276,6 +1282,13 @@ module skathi_bcr_tb;
     plan_e = -100;
     sched.delete();
     readout_count_reg = 1;
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    core_release(cycles);
   endtask
 
   task automatic run_resets();
@@ -1469,6 +1482,78 @@ module skathi_bcr_tb;
     core_reset(4);
     wait (tb_sync2 === 1'b1);
     ring_expect(0, 1, 32'h108, "WINDOW_CTRL after test mode");
+
+    reset_read_sweep();
+  endtask
+
+  // ------------------------------------------------------------ core reset at the end of a read
+  // The ring half loads a read's data two ring_clk edges after the acknowledge
+  // enters its synchronizer. A core reset that falls between the two still gives
+  // ack 1, and the data must then be the register's. Each trial drops rst_n once,
+  // 5 ns later in the access than the trial before, and the reads alternate
+  // between the SW partition's ID and the top's.
+  task automatic reset_read_sweep();
+    localparam int TRIALS = 35;
+    localparam realtime STEP_NS = 5.0;
+    int nodes[2] = '{3, 0};
+    logic [31:0] ids[2] = '{{24'h424351, 6'd0, 2'd2}, 32'h42435201};
+    int in_window[2] = '{0, 0};
+    int refused, after_leave, which;
+    logic [31:0] rdata;
+    bit ack, returned;
+    realtime start, fall, leave, first_offset, offset;
+
+    // leave time of a read without reset
+    fork
+      ring_expect(nodes[0], 0, ids[0], "partition ID before the reset sweep");
+      begin
+        @(posedge ring_in);
+        start = $realtime;
+      end
+    join
+    leave = return_time - start;
+
+    // The acknowledge can enter its synchronizer one ring_clk edge earlier or
+    // later than in the first read, with the phase of clk, so the sweep runs
+    // from 120 ns before that leave time to 40 ns after it. The offset keeps
+    // rst_n at least 1.4 ns away from every ring_clk edge.
+    first_offset = leave - 126.4;
+    refused = 0;
+    after_leave = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      which = trial % 2;
+      offset = first_offset + STEP_NS * trial;
+      fork
+        ring_access(1, 0, nodes[which], 0, 32'd0, rdata, ack, returned);
+        begin
+          @(posedge ring_in);
+          start = $realtime;
+          #(offset);
+          rst_n = 1'b0;
+          fall = $realtime;
+          core_release(3);
+        end
+      join
+      if (!returned)
+        fail($sformatf("resets: read of node %0d with rst_n falling %0.1f ns after the start bit did not come back", nodes[which], offset));
+      if (ack && rdata !== ids[which])
+        fail($sformatf("resets: read of node %0d ID with rst_n falling %0.1f ns after the start bit (%0.1f ns before a read without reset left) came back with ack 1 and data 0x%08h, expected 0x%08h",
+                       nodes[which], offset, leave - offset, rdata, ids[which]));
+      if (!ack) refused++;
+      else if (fall < return_time) in_window[which]++;
+      else after_leave++;
+      wait (tb_sync2 === 1'b1);
+    end
+
+    // a trial before the window, one inside it for each register, and one after it
+    if (refused == 0) fail("resets: the reset sweep starts inside the acknowledge window, no read came back refused");
+    if (after_leave == 0) fail("resets: the reset sweep ends before any read had left with its data");
+    for (int i = 0; i < 2; i++)
+      if (in_window[i] == 0)
+        fail($sformatf("resets: no read of node %0d came back acknowledged with rst_n falling before it left, the sweep missed the window", nodes[i]));
+    if (!failed)
+      $display("CHECK core reset at the end of a read: %0d reads with rst_n falling %0.1f to %0.1f ns after the start bit in steps of %0.1f ns, %0d refused, %0d acknowledged with a reset before leaving (%0d SW, %0d top), %0d after leaving, every ID correct",
+             TRIALS, first_offset, first_offset + STEP_NS * (TRIALS - 1), STEP_NS, refused, in_window[0] + in_window[1], in_window[0], in_window[1], after_leave);
   endtask
 
   // ------------------------------------------------------------ run: snapshots
