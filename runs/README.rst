@@ -62,4 +62,8 @@ R11    bcr_quad    release           +0.117       0.000       +0.093    0       
 T11    skathi_bcr  release           +0.226       0.000       +0.094    0         0      309,090         r11_t11_release.rst
 W1     ECO top     stopped           n/a          n/a         n/a       0         no     n/a             w1_w2_reset_eco.rst
 W2     ECO top     full sign-off     +0.230       0.000       +0.093    0         0      309,090         w1_w2_reset_eco.rst
+R12    bcr_quad    release           +0.117       0.000       +0.093    0         0      741,409         r12_t12_w12_release.rst
+T12    skathi_bcr  release           +0.226       0.000       +0.094    0         0      309,090         r12_t12_w12_release.rst
+W12    ECO top     release           +0.230       0.000       +0.093    0         0      309,090         r12_t12_w12_release.rst
+R13    bcr_quad    ECO, stopped      +0.046       n/a         +0.057    0         230    n/a             r13_reset_crossing_partition.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================
