@@ -185,7 +185,10 @@ Release 1.1: one reset release
 The plan for release 1.1 (the partitions' ``rst_n`` pins driven from the top's
 synchronized reset, as a functional ECO on the routed top with the partitions as
 released) was read in the same way, against the released design and its sign-off
-configuration, before any change was made.
+configuration, before any change was made. The commands in the table are those of
+release 1.1's commit 8d4296a, where the release run W12 repeated run W2's figures.
+After it the change moved into rtl/, and ``make flat-timing``, ``make reset-study`` and
+``make reset-sim`` cover the same points on the RTL of main.
 
 .. list-table::
    :header-rows: 1

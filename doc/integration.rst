@@ -14,7 +14,9 @@ Release 1.1 changes only the reset wiring of the top, by a metal-only ECO on rel
 1.0's routed top, with the partitions as released (see "Resets"). Its hand-off views
 are in build/views/skathi_bcr_eco/. Outline, pins, pin orders, supplies, clocks, scan
 chains and port budgets are those of release 1.0. Where a figure of the ECO top
-differs, run W2 gives it beside T11's.
+differs, run W2 gives it beside T11's. The release run W12 of commit 8d4296a repeated
+W2's figures, and the commands these notes name for release 1.1 are those of that
+commit. The RTL after release 1.1 is not laid out yet, so these notes do not cover it.
 
 Outline and pins
 ----------------
@@ -193,7 +195,7 @@ two synchronizers in the top's sign-off, and each partition's in the partition's
 synchronizers' own inputs are not checked there. The path from the top's
 synchronized reset into the partitions' synchronizers crosses the partitions' ``rst_n``
 pins, whose timing view is that of an asynchronous input, so the top's sign-off does not
-time it. Flat timing does (``make flat-timing-eco``), with recovery at the slow corner
+time it. Flat timing does (``make flat-timing-eco`` at commit 8d4296a), with recovery at the slow corner
 and removal at the fast corner on all eight flops. Run W2 gave +4.662 ns of recovery
 (``u_quad_sw``) and +0.604 ns of removal (``u_quad_nw``).
 

@@ -15,8 +15,10 @@ The picture shows `skathi_bcr` after detailed routing (run T11 in runs/): the fo
 partitions in the south, with the clock branches and the feeds to the south partitions
 in the channels, and the top-level units in the north strip.
 
-**Status: release 1.0 signed off; release 1.1 signed off on a development build and
-not yet released (see "Release 1.1").** The release run R11/T11 (`make signoff SIGNOFF_FLAGS=--release`
+**Status: release 1.1 released (run R12/T12/W12 of commit 8d4296a, SIGNOFF PASS on
+all three configurations under the release bars). The RTL on main adds reset fixes
+that are not laid out and not signed off yet (see "After release 1.1").** The
+release 1.0 run R11/T11 (`make signoff SIGNOFF_FLAGS=--release`
 from a fresh clone of commit 8f18acb beside the locked limits, with an empty build
 folder) gave SIGNOFF PASS on `bcr_quad` and on `skathi_bcr` under the release bars,
 and every own script passed: 19 steps passed, 0 failed.
@@ -92,8 +94,8 @@ cycles, so the lead needs no added cell. The reference model's change and the RT
 are the patch eco/reset_release.patch, which make applies to a copy in build/eco/src.
 Release 1.0's RTL and build stay as they were.
 
-The change is a metal-only ECO on release 1.0's routed top (`make eco-gds`, stage
-`reset_eco`). It reconnects the four branch roots of the partitions' reset tree, each
+The change is a metal-only ECO on release 1.0's routed top (`make eco-gds` at commit
+8d4296a, stage `reset_eco`). It reconnects the four branch roots of the partitions' reset tree, each
 to the nearest net of the synchronized reset with room under the fanout limit, and
 reroutes the touched nets. The partitions keep release 1.0's netlist, layout, views
 and sign-off. `signoff/skathi_bcr_eco.toml` includes the locked `skathi_bcr` limits
@@ -101,25 +103,28 @@ unchanged, with `[frozen]` from the 1.0 top (ports, pins, pin order, outline,
 placement, base layers and clock tree), `equiv` against the resynthesized ECO RTL, no
 `rst_n` crossing into the partitions, and goals on the `[frozen]` figures.
 
-**Status: signed off on a development build, not yet released.** The ECO top gave
-SIGNOFF PASS in run W2 (runs/w1_w2_reset_eco.rst), a development build that rebuilt
-release 1.0 from synthesis and applied the ECO stage by stage, and every own script
-for the ECO passed there. W2 ran without the release bars. The release run from a
-fresh clone (`make signoff SIGNOFF_FLAGS=--release`, which now builds release 1.0 and
-then the ECO) has not been run. From W2's stage times we expect it to take about three
-and a half hours.
+**Status: released.** The release commit is 8d4296a. Its run is R12, T12 and W12
+(runs/r12_t12_w12_release.rst): `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of that commit beside the locked limits, with an empty build folder, from 07:39
+to 11:59 UTC on 2026-12-23. It rebuilt release 1.0, applied the ECO, gave SIGNOFF PASS
+on `bcr_quad`, `skathi_bcr` and `skathi_bcr_eco` under the release bars and passed every
+own script: `signoff: 33 passed, 0 failed in 259 min`. Every figure equals the
+development build W2's. The ECO's patch (eco/reset_release.patch), stage
+(flow/scripts/reset_eco.tcl), configuration (signoff/skathi_bcr_eco.toml) and
+scripts/eco_design.py stay in the tree but leave the build and CI after 8d4296a,
+because the RTL on main now holds the change. They run at commit 8d4296a.
 
-The `[frozen]` figures of W2: 0 cells added, 0 removed, 0 resized and 0 moved, and 48
+The `[frozen]` figures of W2 and W12: 0 cells added, 0 removed, 0 resized and 0 moved, and 48
 nets rerouted (the four changed nets and those that the detailed router moved beside
 them). Flat timing of the new path, from `u_core_reset`'s second stage to both flops of
 each partition's synchronizer: recovery +4.662 ns at the slow corner and removal
-+0.604 ns at the fast corner, on 8 of 8 flops (W2, `make flat-timing-eco`).
++0.604 ns at the fast corner, on 8 of 8 flops (W2 and W12, `make flat-timing-eco` at 8d4296a).
 
 What release 1.0 left open and 1.1 does not touch stays open, as listed under "What was
 not checked" in doc/integration.rst: for example the top's setup margin through the
 views (+0.230 ns in W2) short of the 0.3 ns that its repair aims at.
 
-| Figure | Release 1.0 (T11, 8f18acb) | Release 1.1 (W2, 76e9897) |
+| Figure | Release 1.0 (T11, 8f18acb) | Release 1.1 (W2, 76e9897; W12, 8d4296a) |
 |---|---|---|
 | Core clock, slow corner, func setup | +0.226 ns | +0.230 ns |
 | Func setup, fast corner | +2.240 ns | +2.240 ns |
@@ -138,6 +143,35 @@ views (+0.230 ns in W2) short of the 0.3 ns that its repair aims at.
 | Reset, four-state | pass | pass on the patched copy (`make reset-sim-eco`) |
 | Reset study | 30 of 32 patterns fail under a split | 2 of 2 patterns pass |
 | `[frozen]` | | 0 added, 0 removed, 0 resized, 0 moved; 48 nets rerouted (goal at most 48) |
+
+## After release 1.1
+
+The RTL on main changes three things after release 1.1 and is not laid out yet.
+
+- Release 1.1's reset wiring and model change are now in rtl/ and tb/, because the
+  fixes below change cells at both levels and need a new layout, not an ECO.
+- The ring node's two frame registers have no reset. They hold the request fields and
+  the read data while the other clock domain takes them. With a reset on them, a core
+  reset just after a read's acknowledge had crossed returned `ack` = 1 with `data` = 0,
+  and a ring reset just before the core took a write could land a mix of old and
+  cleared fields.
+- The log's SRAM pin registers (enables, write and address) have no asynchronous
+  reset, so a reset can no longer change `A_MEN` or `A_ADDR` inside the macro's
+  window and write a record to part of its address.
+
+The sign-off bench's `resets` run now sweeps a core reset across the end of 35 reads
+and fails on release 1.1's RTL. `make reset-crossing` sweeps a ring reset across the
+core's take of a write with wire delays on the fields and a core reset across a log
+write on SRAM models whose windows are checked. Its self-test fails on the old RTL of
+each of the three files. CI runs both. On the development checkout the bench passes
+14 of 14 items and `make reset-crossing` 2 of 2 cases.
+
+**Status: not laid out, not signed off.** The first partition layout with the change
+(R13, runs/r13_reset_crossing_partition.rst) did not route clean. 230 router violations,
+nearly all TopMetal1 spacing on the lane-phase bundle above the north SRAM strip,
+stayed through the ECO stage and the run was stopped. The top was not built. Until a
+layout of this RTL passes, the hand-off is release 1.1 at commit 8d4296a, and `make
+signoff` on main builds and checks the new RTL at both levels.
 
 ## Release 1.0
 
@@ -165,8 +199,9 @@ the skew unit registers the lane-phase differences before its compares) sets the
 loop gains' reset values to `kp` 6 and `ki` 12. A linear analysis of the loop put the
 earlier pair (5 and 11) at 1.9 dB of gain margin, where 6 and 12 leave 7.9 dB (plan,
 "Limits of the loop"), and a block is brought up on its reset values. Every run from
-R8 on builds that RTL. A change to it from here on is an ECO: a patch in eco/ that
-make applies to a copy, with a sign-off configuration of its own.
+R8 on builds that RTL. Release 1.1 changed it by an ECO, a patch in eco/ that make
+applied to a copy, with a sign-off configuration of its own. The fixes after release
+1.1 change cells at both levels, so they are made in rtl/ for a new layout.
 
 | Level | Outline | Area | Run |
 |---|---|---|---|
