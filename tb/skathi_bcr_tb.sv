@@ -803,7 +803,7 @@ module skathi_bcr_tb;
     logic [127:0] records[$];
     for (int n = 0; n < 16; n++) begin
       lane_setup(n, 40 + (rnd() % 170), 32768, 4, 1);
-      gen_always[n] = (n >= 12);
+      gen_always[n] = (n < 4 || n >= 12);
     end
     gen_fill = 1'b1;
 
