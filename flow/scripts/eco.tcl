@@ -215,19 +215,23 @@ save_stage eco
 annotate_parasitics
 file delete $level_dir/eco_slow.spef $level_dir/eco_fast.spef
 
-# An ECO that leaves more router violations is not kept, nor one that leaves
-# as many and loses slack, adds overloaded drivers or antenna violations.
-# Fewer router violations
-# win over slack, which a later ECO can still repair.
+# An ECO that leaves more router violations and antenna nets together is not
+# kept, nor one that leaves as many and loses slack or adds overloaded drivers.
+# Fewer of them win over slack, which a later ECO can still repair. The slack
+# here is read with the flow's constraints, so before this rule a picosecond of
+# total negative slack lost there kept an antenna net that the ECO had mended
+# (run T14, lane_phase[76] at 232 against 200).
 set electrical_after [load_margin]
 set violations_after [route_violations $level_dir/eco_drc.rpt]
 puts [format "eco: worst driver load %.3f of its limit left after the ECO" $electrical_after]
 puts "eco: $violations_after router violations after the ECO, $violations before"
 puts "eco: $antennas_after nets break an antenna rule after the ECO, $antennas before"
+set faults [expr { $violations + $antennas }]
+set faults_after [expr { $violations_after + $antennas_after }]
 set worse [expr { [total_negative_slack -max] < $setup_tns || [total_negative_slack -min] < $hold_tns
-                  || ($electrical_after < $electrical && $electrical_after < $rc_margin) || $antennas_after > $antennas }]
-if { $violations_after > $violations || ($violations_after == $violations && $worse) } {
-  puts "eco: router violations, total negative slack or the worst driver load got worse, database saved unchanged"
+                  || ($electrical_after < $electrical && $electrical_after < $rc_margin) }]
+if { $faults_after > $faults || ($faults_after == $faults && $worse) } {
+  puts "eco: router violations and antennas, total negative slack or the worst driver load got worse, database saved unchanged"
   file copy -force $level_dir/$::env(PREVIOUS_STAGE).odb $level_dir/eco.odb
 }
 report_stage_time
