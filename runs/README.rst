@@ -66,4 +66,6 @@ R12    bcr_quad    release           +0.117       0.000       +0.093    0       
 T12    skathi_bcr  release           +0.226       0.000       +0.094    0         0      309,090         r12_t12_w12_release.rst
 W12    ECO top     release           +0.230       0.000       +0.093    0         0      309,090         r12_t12_w12_release.rst
 R13    bcr_quad    ECO, stopped      +0.046       n/a         +0.057    0         230    n/a             r13_reset_crossing_partition.rst
+R14    bcr_quad    make signoff      +0.139       0.000       +0.099    0         0      740,928         r14_t14_make_signoff.rst
+T14    skathi_bcr  make signoff      +0.164       0.000       +0.065    0         0      310,101         r14_t14_make_signoff.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

@@ -16,8 +16,9 @@ partitions in the south, with the clock branches and the feeds to the south part
 in the channels, and the top-level units in the north strip.
 
 **Status: release 1.1 released (run R12/T12/W12 of commit 8d4296a, SIGNOFF PASS on
-all three configurations under the release bars). The RTL on main adds reset fixes
-that are not laid out and not signed off yet (see "After release 1.1").** The
+all three configurations under the release bars). The RTL on main adds reset fixes,
+laid out at both levels in run R14/T14, where `bcr_quad` signs off and `skathi_bcr`
+does not yet (see "After release 1.1").** The
 release 1.0 run R11/T11 (`make signoff SIGNOFF_FLAGS=--release`
 from a fresh clone of commit 8f18acb beside the locked limits, with an empty build
 folder) gave SIGNOFF PASS on `bcr_quad` and on `skathi_bcr` under the release bars,
@@ -146,7 +147,7 @@ views (+0.230 ns in W2) short of the 0.3 ns that its repair aims at.
 
 ## After release 1.1
 
-The RTL on main changes three things after release 1.1 and is not laid out yet.
+The RTL on main changes three things after release 1.1.
 
 - Release 1.1's reset wiring and model change are now in rtl/ and tb/, because the
   fixes below change cells at both levels and need a new layout, not an ECO.
@@ -166,12 +167,38 @@ write on SRAM models whose windows are checked. Its self-test fails on the old R
 each of the three files. CI runs both. On the development checkout the bench passes
 14 of 14 items and `make reset-crossing` 2 of 2 cases.
 
-**Status: not laid out, not signed off.** The first partition layout with the change
-(R13, runs/r13_reset_crossing_partition.rst) did not route clean. 230 router violations,
-nearly all TopMetal1 spacing on the lane-phase bundle above the north SRAM strip,
-stayed through the ECO stage and the run was stopped. The top was not built. Until a
-layout of this RTL passes, the hand-off is release 1.1 at commit 8d4296a, and `make
-signoff` on main builds and checks the new RTL at both levels.
+**Status: laid out at both levels; `bcr_quad` signed off, `skathi_bcr` not.** Run
+R14/T14 (runs/r14_t14_make_signoff.rst) is `make signoff` in a fresh clone of commit
+ea99389 with an empty build folder: `signoff: 21 passed, 2 failed in 256 min`. It gave
+SIGNOFF PASS on `bcr_quad` and SIGNOFF FAIL on `skathi_bcr`, whose antenna and gatesim
+checks failed, and flat timing missed in the shift mode. The three items stand in
+signoff/pending with their figures. Until they close, the hand-off is release 1.1 at
+commit 8d4296a.
+
+The first partition layout with the change (R13) had not routed clean, because its
+placement crossed lane-phase drivers under the pins over the north SRAM and the
+router jogged their nets on TopMetal1. The route preparation now places each
+lane-phase driver under its own pin, and R14 routed clean in 7 iterations.
+
+| Figure | R14 (`bcr_quad`) | T14 (`skathi_bcr`) |
+|---|---|---|
+| Func setup, slow corner | +0.139 ns | +0.164 ns |
+| Func setup, fast corner | +0.678 ns | +2.215 ns |
+| Scan shift setup, slow corner | +2.612 ns | +3.450 ns |
+| Hold, fast corner | +0.099 ns | +0.065 ns |
+| TNS, every mode and corner | 0 | 0 |
+| Static IR drop, VDD and VSS | 0.07%, 0.14% | 0.68%, 0.07% |
+| DRC markers, LVS, router violations | 0, clean, 0 | 0, clean, 0 |
+| Antenna nets | 0 | 1 (`lane_phase[76]`, ratio 232 against 200) |
+| Gate-level bench | pass | fails from start seed 3 on the final netlist |
+| Flat timing | | func +0.115 ns setup, +0.102 ns hold; shift slow -0.162 ns (`rst_n` through both reset bypasses) |
+| Flat reset recovery (slow) and removal (fast) into the partitions | | +4.371 ns and +0.736 ns on 8 of 8 flops |
+| Power at the workload | 33.8 mW | 146.4 mW |
+
+The ECO stage now keeps a result that mends antenna nets even when it loses a
+picosecond of slack under the flow's constraints. On a copy of T14's routed database
+it kept the mended one with 0 antenna nets. The top was not rebuilt with it, and the
+gatesim start-up and the shift-mode reset budget are not fixed yet.
 
 ## Release 1.0
 
