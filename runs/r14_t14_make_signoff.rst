@@ -93,8 +93,12 @@ What failed
   start-up of the new reset wiring in simulation. The partitions' ``rst_n`` is now the
   top's synchronized reset, which a random start can leave at 0 from time zero, so it
   never falls and the partition's own synchronizer keeps its random 1 until the first
-  ``clk`` edge, where the assertion samples the random log state. This was not
-  confirmed with a trace. Seeds 4 to 7 also pass.
+  ``clk`` edge, where the assertion samples the random log state. Seeds 4 to 7 also
+  pass. A 30-line Verilator model of that structure (a netlist-style flop with a
+  power-on event driving an RTL flop's asynchronous reset, ``rst_n`` falling at 2 ns,
+  the first ``clk`` edge at 4 ns), built with the same random-start options outside
+  the repository and not kept, showed the RTL flop at its random 1 on that edge in
+  2 of 8 seeds. The design itself was not traced.
 - Flat timing, shift mode at the slow corner: -0.162 ns (total -1.265 ns) from
   ``rst_n`` to the flops of ``u_quad_nw`` lane 2, through both reset bypasses. Each
   level holds its own part of that path to the 8.0 ns maximum delay, and the sum no
