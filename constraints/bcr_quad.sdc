@@ -124,6 +124,8 @@ set_input_delay {*}$core -max 2.6 [get_ports {scan_en test_mode}]
 # rst_n is asynchronous. It is released through the two-flop reset
 # synchronizer (in test mode the tester holds it while the clock runs), so we
 # bound its delay to the registers instead of timing it against core_clk.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# The block gives its rst_n 8.0 ns, of which the top takes 2.5 ns up to this
+# pin, because in test mode the path runs through both levels' bypasses.
+set_max_delay 5.5 -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer, not the pin, gives removal margin, so hold is cut.
 set_false_path -hold -from [get_ports rst_n]

@@ -143,5 +143,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # flag (in test mode the tester holds it while the clocks run), so we bound
 # their delay to the registers instead of timing them against a clock.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# In test mode rst_n reaches the partitions' registers through the bypasses of
+# both levels, so its 8.0 ns is shared: 2.5 ns from the pin to the partitions'
+# rst_n pins, and 5.5 ns inside a partition. Flat timing, where the partitions
+# are hierarchical, holds the whole path to the 8.0 ns above.
+set quad_reset_pins {}
+foreach pin [get_pins -quiet u_quad_*/rst_n] {
+    if {![get_property $pin is_hierarchical]} {
+        lappend quad_reset_pins $pin
+    }
+}
+if {[llength $quad_reset_pins] > 0} {
+    set_max_delay 2.5 -ignore_clock_latency -from [get_ports rst_n] -to $quad_reset_pins
+}
 # The synchronizers, not the pins, give removal margin, so hold is cut.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

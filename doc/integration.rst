@@ -201,7 +201,10 @@ and removal at the fast corner on all eight flops. Run W2 gave +4.662 ns of reco
 (``u_quad_sw``) and +0.604 ns of removal (``u_quad_nw``).
 
 In test mode both synchronizer levels are bypassed and the whole core domain follows
-``rst_n``, and the tester holds both resets high while it shifts.
+``rst_n``, and the tester holds both resets high while it shifts. The SDC bounds that
+path from the pin to every core register to 8.0 ns: 2.5 ns in the top up to the
+partitions' ``rst_n`` pins and 5.5 ns inside a partition. Flat timing holds the whole
+path to 8.0 ns in shift mode.
 
 In release 1.0 the partitions took ``rst_n`` from the port into their own
 synchronizers, so a release near a ``clk`` edge could let a partition leave reset a

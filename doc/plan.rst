@@ -715,7 +715,7 @@ Ports                                                  Dir     Budget  Derivatio
 ``dn_scan_in``                                         in      5.5     half-cycle launch from the end latch
 ``up_scan_out[3:0]``                                   out     2.0     half-cycle launch from the end latch
 ``up_scan_out[7:4]``                                   out     1.0     half-cycle launch from the end latch
-``rst_n``                                              in      8.0     ``set_max_delay``, asynchronous
+``rst_n``                                              in      5.5     8.0 block - 2.5 top, ``set_max_delay``
 =====================================================  ======  ======  ===========================================
 
 Every port has a ``sg13g2_buf_4`` driver and a 10 fF load, as at the block.

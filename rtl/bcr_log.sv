@@ -445,14 +445,22 @@ module bcr_log
   end
 
   // checks
+  // The checks start after a clock edge with the reset asserted. A simulation
+  // may start with the reset pin already low, and the log's registers are
+  // then cleared only at the first clock edge, which must not judge them.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && end_valid[2]) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && end_valid[2]) begin
       assert (entry_first[end_entry[2]] || entry_read[end_entry[2]]);
     end
-    if (rst_n && ann_valid) begin
+    if (reset_seen && rst_n && ann_valid) begin
       assert (!entry_valid[alloc_ptr] || (burst_done && done_entry == alloc_ptr));
     end
-    if (rst_n && rd_req) begin
+    if (reset_seen && rst_n && rd_req) begin
       assert (!pending_valid);
     end
   end
