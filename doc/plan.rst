@@ -686,8 +686,9 @@ must cover the feedthrough as well:
 
 The top's part of every cascade path is then its 2.5 ns launch allowance
 toward a partition, or the receiving time that the partition's output budget
-leaves it (5.9 ns, or 4.795 ns for the passed-on lane phases). ``up_position``
-is a strap and takes the cascade input budget.
+leaves it (5.9 ns, 4.795 ns for the passed-on lane phases, and 2.0 or 1.0 ns for
+the scan chain ends). ``up_position`` is a strap and takes the cascade input
+budget.
 
 Budgets
 ~~~~~~~
