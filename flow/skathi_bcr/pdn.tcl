@@ -15,6 +15,15 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
 set quad_w [um [[[ord::get_db] findMaster bcr_quad] getWidth]]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing 3.0 \
   -pitch [expr { $quad_w + $channel }] -offset [expr { ($channel - 2 * $strap_width - 3.0) / 2 }]
+
+# TopMetal2 pattern from the channel between the partition rows
+# pdngen centres the first net (VSS) at the offset and VDD half a pitch above.
+set channel_bottom [um [[[only_instance bcr_quad u_quad_sw] getBBox] yMax]]
+set core_bottom [um [[[ord::get_db_block] getCoreArea] yMin]]
+set top_strap_offset [expr { fmod($channel_bottom + $channel_strap_height - $core_bottom \
+  - $top_strap_pitch / 2, $top_strap_pitch) }]
+puts [format "TopMetal2 straps at an offset of %.2f um, VDD centred %.2f um above the channel's lower edge" \
+  $top_strap_offset $channel_strap_height]
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
   -offset $top_strap_offset
 add_pdn_connect -grid core -layers { Metal1 TopMetal1 }

@@ -18,10 +18,14 @@ set signal_layers Metal2-TopMetal2
 set top_strap_width 5.0
 set top_strap_pitch 75.6
 # A VDD strap lies over the channel between the partition rows, so that the
-# channel's TopMetal1 stubs reach TopMetal2. At an offset of 20 um it
-# overlapped them by 0.64 um, took two vias, and a clock branch buffer there
-# dropped VDD by 1.47% (run T3).
-set top_strap_offset 17.0
+# channel's TopMetal1 stubs reach TopMetal2. Its centre is 15.74 um above the
+# channel's lower edge, wherever the partitions' height puts the channel. A
+# pattern offset of 20 um on run T3's floorplan overlapped the stubs by
+# 0.64 um, took two vias, and a clock branch buffer there dropped VDD by 1.47%.
+# The offset of 17 um that followed was fixed to the core, and with partitions
+# one row taller it left the channel's VSS stubs unconnected and pdngen
+# stopped (PDN-0179, run R15).
+set channel_strap_height 15.74
 set strap_width 2.2
 set strap_pitch 75.6
 set strap_offset 13.6
