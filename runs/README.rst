@@ -68,4 +68,6 @@ W12    ECO top     release           +0.230       0.000       +0.093    0       
 R13    bcr_quad    ECO, stopped      +0.046       n/a         +0.057    0         230    n/a             r13_reset_crossing_partition.rst
 R14    bcr_quad    make signoff      +0.139       0.000       +0.099    0         0      740,928         r14_t14_make_signoff.rst
 T14    skathi_bcr  make signoff      +0.164       0.000       +0.065    0         0      310,101         r14_t14_make_signoff.rst
+R15    bcr_quad    make signoff      +0.134       0.000       +0.065    0         0      747,135         r15_t15_make_signoff.rst
+T15    skathi_bcr  make signoff      +0.253       0.000       +0.097    0         0      310,130         r15_t15_make_signoff.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

@@ -17,8 +17,9 @@ in the channels, and the top-level units in the north strip.
 
 **Status: release 1.1 released (run R12/T12/W12 of commit 8d4296a, SIGNOFF PASS on
 all three configurations under the release bars). The RTL on main adds reset fixes,
-laid out at both levels in run R14/T14, where `bcr_quad` signs off and `skathi_bcr`
-does not yet (see "After release 1.1").** The
+laid out at both levels in run R15/T15, where `bcr_quad` signs off and `skathi_bcr`
+has no failing check left but no complete sign-off run since its pin orders were
+rebuilt (see "After release 1.1").** The
 release 1.0 run R11/T11 (`make signoff SIGNOFF_FLAGS=--release`
 from a fresh clone of commit 8f18acb beside the locked limits, with an empty build
 folder) gave SIGNOFF PASS on `bcr_quad` and on `skathi_bcr` under the release bars,
@@ -167,38 +168,42 @@ write on SRAM models whose windows are checked. Its self-test fails on the old R
 each of the three files. CI runs both. On the development checkout the bench passes
 14 of 14 items and `make reset-crossing` 2 of 2 cases.
 
-**Status: laid out at both levels; `bcr_quad` signed off, `skathi_bcr` not.** Run
-R14/T14 (runs/r14_t14_make_signoff.rst) is `make signoff` in a fresh clone of commit
-ea99389 with an empty build folder: `signoff: 21 passed, 2 failed in 256 min`. It gave
-SIGNOFF PASS on `bcr_quad` and SIGNOFF FAIL on `skathi_bcr`, whose antenna and gatesim
-checks failed, and flat timing missed in the shift mode. The three items stand in
-signoff/pending with their figures. Until they close, the hand-off is release 1.1 at
-commit 8d4296a.
+**Status: laid out at both levels; `bcr_quad` signed off, `skathi_bcr` not yet.**
+Run R15/T15 (runs/r15_t15_make_signoff.rst) is `make signoff` in a fresh clone with an
+empty build folder. The partition was built at commit a36fa0e, and the top at 1f30ce3
+after its power grid had stopped on the partition's new height:
+`signoff: 21 passed, 2 failed in 176 min`. It gave SIGNOFF PASS on `bcr_quad`. On
+`skathi_bcr` every check passed except three. Gatesim and antenna failed only because
+their pending rows from T14 were still listed, and rebuilt failed because the
+committed pin orders were T14's. The pin orders were rebuilt from T15's DEF and the
+rows removed (commit fa5fe1e). After that commit, `signoff run --only
+rebuilt,antenna,gatesim` on T15's database gave PASS on all three (3 of 3, 1 of 1 and 20 of 20 items), a partial run that gives no verdict. A full run of the
+top's sign-off has not been made since. Flat timing passed in all four sessions.
+The partition's own clock-tree check missed the SRAM clock advance by 15 ps, and it
+stands in signoff/pending. Until a complete run signs off the top, the hand-off is
+release 1.1 at commit 8d4296a.
 
-The first partition layout with the change (R13) had not routed clean, because its
-placement crossed lane-phase drivers under the pins over the north SRAM and the
-router jogged their nets on TopMetal1. The route preparation now places each
-lane-phase driver under its own pin, and R14 routed clean in 7 iterations.
+Run T14 had failed on three items, which this layout closes. The log's checks now
+wait for a clock edge with the reset asserted, because a random start can hold the
+partitions' `rst_n` low with no falling edge. The test-mode `rst_n` path is shared
+between the levels, 2.5 ns in the top and 5.5 ns in the partition, so that flat timing
+holds it to 8.0 ns. The top's ECO stage counts antenna nets with router violations.
 
-| Figure | R14 (`bcr_quad`) | T14 (`skathi_bcr`) |
+| Figure | R15 (`bcr_quad`) | T15 (`skathi_bcr`) |
 |---|---|---|
-| Func setup, slow corner | +0.139 ns | +0.164 ns |
-| Func setup, fast corner | +0.678 ns | +2.215 ns |
-| Scan shift setup, slow corner | +2.612 ns | +3.450 ns |
-| Hold, fast corner | +0.099 ns | +0.065 ns |
+| Func setup, slow corner | +0.134 ns | +0.253 ns |
+| Func setup, fast corner | +0.671 ns | +2.163 ns |
+| Scan shift setup, slow corner | +1.375 ns | +0.326 ns |
+| Hold, fast corner | +0.065 ns | +0.097 ns |
 | TNS, every mode and corner | 0 | 0 |
-| Static IR drop, VDD and VSS | 0.07%, 0.14% | 0.68%, 0.07% |
-| DRC markers, LVS, router violations | 0, clean, 0 | 0, clean, 0 |
-| Antenna nets | 0 | 1 (`lane_phase[76]`, ratio 232 against 200) |
-| Gate-level bench | pass | fails from start seed 3 on the final netlist |
-| Flat timing | | func +0.115 ns setup, +0.102 ns hold; shift slow -0.162 ns (`rst_n` through both reset bypasses) |
-| Flat reset recovery (slow) and removal (fast) into the partitions | | +4.371 ns and +0.736 ns on 8 of 8 flops |
-| Power at the workload | 33.8 mW | 146.4 mW |
-
-The ECO stage now keeps a result that mends antenna nets even when it loses a
-picosecond of slack under the flow's constraints. On a copy of T14's routed database
-it kept the mended one with 0 antenna nets. The top was not rebuilt with it, and the
-gatesim start-up and the shift-mode reset budget are not fixed yet.
+| Static IR drop, VDD and VSS | 0.09%, 0.16% | 0.12%, 0.42% |
+| DRC markers, LVS, router violations, antenna nets | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Gate-level bench | pass | pass on both netlists from all four starts |
+| Outline | 2011.20 x 1005.48 um (one row taller than R14) | 4092.48 x 2559.06 um, die 10.473 mm2 |
+| SRAM clock advance, slow corner | 1.210 to 1.215 ns (planned 0.8 to 1.2 ns) | |
+| Flat timing | | func +0.158 ns setup, +0.072 ns hold; shift slow +2.401 ns |
+| Flat reset recovery (slow) and removal (fast) into the partitions | | +5.190 ns and +0.765 ns on 8 of 8 flops |
+| Power at the workload | 35.6 mW | 153.6 mW |
 
 ## Release 1.0
 
