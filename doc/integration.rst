@@ -16,8 +16,10 @@ are in build/views/skathi_bcr_eco/. Outline, pins, pin orders, supplies, clocks,
 chains and port budgets are those of release 1.0. Where a figure of the ECO top
 differs, run W2 gives it beside T11's. The release run W12 of commit 8d4296a repeated
 W2's figures, and the commands these notes name for release 1.1 are those of that
-commit. The RTL after release 1.1 is laid out (run R15/T15), but its top has no
-complete sign-off run, so these notes do not cover it.
+commit. The RTL after release 1.1 is laid out and signs off at both levels (run
+R16/T16 of commit 832fcff, on the layouts of run R15/T15), but it has no release run
+and its partition misses the planned SRAM clock advance, so these notes do not cover
+it.
 
 Outline and pins
 ----------------

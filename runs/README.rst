@@ -70,4 +70,6 @@ R14    bcr_quad    make signoff      +0.139       0.000       +0.099    0       
 T14    skathi_bcr  make signoff      +0.164       0.000       +0.065    0         0      310,101         r14_t14_make_signoff.rst
 R15    bcr_quad    make signoff      +0.134       0.000       +0.065    0         0      747,135         r15_t15_make_signoff.rst
 T15    skathi_bcr  make signoff      +0.253       0.000       +0.097    0         0      310,130         r15_t15_make_signoff.rst
+R16    bcr_quad    make signoff      +0.134       0.000       +0.065    0         0      747,135         r16_t16_make_signoff.rst
+T16    skathi_bcr  make signoff      +0.253       0.000       +0.097    0         0      310,130         r16_t16_make_signoff.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

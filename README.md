@@ -17,9 +17,9 @@ in the channels, and the top-level units in the north strip.
 
 **Status: release 1.1 released (run R12/T12/W12 of commit 8d4296a, SIGNOFF PASS on
 all three configurations under the release bars). The RTL on main adds reset fixes,
-laid out at both levels in run R15/T15, where `bcr_quad` signs off and `skathi_bcr`
-has no failing check left but no complete sign-off run since its pin orders were
-rebuilt (see "After release 1.1").** The
+laid out at both levels in run R15/T15 and signed off at both levels in run R16/T16;
+it is not released, because the partition misses the planned SRAM clock advance
+(see "After release 1.1").** The
 release 1.0 run R11/T11 (`make signoff SIGNOFF_FLAGS=--release`
 from a fresh clone of commit 8f18acb beside the locked limits, with an empty build
 folder) gave SIGNOFF PASS on `bcr_quad` and on `skathi_bcr` under the release bars,
@@ -168,20 +168,20 @@ write on SRAM models whose windows are checked. Its self-test fails on the old R
 each of the three files. CI runs both. On the development checkout the bench passes
 14 of 14 items and `make reset-crossing` 2 of 2 cases.
 
-**Status: laid out at both levels; `bcr_quad` signed off, `skathi_bcr` not yet.**
-Run R15/T15 (runs/r15_t15_make_signoff.rst) is `make signoff` in a fresh clone with an
-empty build folder. The partition was built at commit a36fa0e, and the top at 1f30ce3
-after its power grid had stopped on the partition's new height:
-`signoff: 21 passed, 2 failed in 176 min`. It gave SIGNOFF PASS on `bcr_quad`. On
-`skathi_bcr` every check passed except three. Gatesim and antenna failed only because
-their pending rows from T14 were still listed, and rebuilt failed because the
-committed pin orders were T14's. The pin orders were rebuilt from T15's DEF and the
-rows removed (commit fa5fe1e). After that commit, `signoff run --only
-rebuilt,antenna,gatesim` on T15's database gave PASS on all three (3 of 3, 1 of 1 and 20 of 20 items), a partial run that gives no verdict. A full run of the
-top's sign-off has not been made since. Flat timing passed in all four sessions.
-The partition's own clock-tree check missed the SRAM clock advance by 15 ps, and it
-stands in signoff/pending. Until a complete run signs off the top, the hand-off is
-release 1.1 at commit 8d4296a.
+**Status: laid out and signed off at both levels (SIGNOFF PASS on `bcr_quad` and
+`skathi_bcr`), not released.** Run R16/T16 (runs/r16_t16_make_signoff.rst) is `make
+signoff` at commit 832fcff, from 01:00 to 03:45 UTC on 2026-12-24:
+`signoff: 22 passed, 1 failed in 165 min`. Its flow stages were up to date, so it
+signed off the databases of run R15/T15 (runs/r15_t15_make_signoff.rst). That run
+was `make signoff` in a fresh clone with an empty build folder; it built the
+partition at commit a36fa0e and the top at 1f30ce3, after the top's power grid had
+stopped on the partition's new height. T15 failed only on its stale pending rows and
+on the pin orders of the old outline, which commit fa5fe1e rebuilt from T15's DEF.
+R16/T16 gave SIGNOFF PASS on both levels, wrote the same figures to runs/signoff.csv,
+and flat timing passed in all four sessions. The one failed step is the partition's
+own clock-tree check: the SRAM clock advance at the slow corner is 1.210 to 1.215 ns
+against the planned 0.8 to 1.2 ns. It stands in signoff/pending, and until it closes
+and a release run follows, the hand-off is release 1.1 at commit 8d4296a.
 
 Run T14 had failed on three items, which this layout closes. The log's checks now
 wait for a clock edge with the reset asserted, because a random start can hold the
@@ -189,7 +189,7 @@ partitions' `rst_n` low with no falling edge. The test-mode `rst_n` path is shar
 between the levels, 2.5 ns in the top and 5.5 ns in the partition, so that flat timing
 holds it to 8.0 ns. The top's ECO stage counts antenna nets with router violations.
 
-| Figure | R15 (`bcr_quad`) | T15 (`skathi_bcr`) |
+| Figure | R15/R16 (`bcr_quad`) | T15/T16 (`skathi_bcr`) |
 |---|---|---|
 | Func setup, slow corner | +0.134 ns | +0.253 ns |
 | Func setup, fast corner | +0.671 ns | +2.163 ns |
