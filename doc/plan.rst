@@ -373,11 +373,18 @@ clock pins about 1.0 ns ahead of the logic:
 ``A_BM`` is tied high, because every write stores the whole record. The advance is
 built with the clock tree. The SRAM clock pins are kept off the register tree and
 hang on one sg13g2_buf_16 in the middle of the partition, driven from the port
-through one sg13g2_buf_8, while the register tree has eight or nine levels of
-buffers. Without the buf_8 the routed advance came to 1.15 to 1.20 ns, at the edge
-of the 0.8 to 1.2 ns band (run C3). With it, run R9 reads 1.08 ns at the slow corner
-and 0.44 ns at the fast corner on extracted wires, where hold repair adds the buffers
-that the smaller advance leaves.
+through one sg13g2_buf_8 and one trim cell, while the register tree has eight to ten
+levels of buffers. Without the buf_8 the routed advance came to 1.15 to 1.20 ns, at
+the edge of the 0.8 to 1.2 ns band (run C3). With it, the advance follows the
+register tree's insertion delay from one build to the next: 1.08 ns at the slow
+corner in run R9, 1.21 ns in R15. The trim cell is therefore chosen once the tree
+is built. The flow tries no cell, sg13g2_buf_2, sg13g2_buf_4, sg13g2_dlygate4sd1_1
+and sg13g2_dlygate4sd2_1 ahead of the buf_8 and keeps the one whose estimated
+advance at the slow corner comes closest to 0.94 ns, since extracted wires add
+0.05 to 0.12 ns to the estimate (runs C3, R15, C4). On R15's placement it kept the
+sg13g2_dlygate4sd1_1, and the routed advance came to 0.96 ns at the slow corner and
+0.39 ns at the fast corner (run C4). Hold repair adds the buffers that the smaller
+advance leaves at the SRAM inputs.
 
 The registers that drive ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR`` have no
 asynchronous reset. A reset is asserted at any time, and a clear landing between the

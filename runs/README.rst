@@ -72,4 +72,5 @@ R15    bcr_quad    make signoff      +0.134       0.000       +0.065    0       
 T15    skathi_bcr  make signoff      +0.253       0.000       +0.097    0         0      310,130         r15_t15_make_signoff.rst
 R16    bcr_quad    make signoff      +0.134       0.000       +0.065    0         0      747,135         r16_t16_make_signoff.rst
 T16    skathi_bcr  make signoff      +0.253       0.000       +0.097    0         0      310,130         r16_t16_make_signoff.rst
+C4     bcr_quad    trial sign-off    +0.141       0.000       +0.065    0         0      747,228         c4_sram_clock_trim.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

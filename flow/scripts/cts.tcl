@@ -35,8 +35,9 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list { sg13g2_buf_4 sg13g2_buf
 # One sg13g2_buf_16 in the middle of the partition drives the four SRAM clock
 # pins. Its arrival is the port wire, two buffers and a branch of about half
 # the partition's height, against the register tree's full insertion delay.
-# The sg13g2_buf_8 ahead of it holds the advance near 1.0 ns. With the
-# buf_16 alone the routed advance came to 1.15 to 1.20 ns (run C3).
+# The sg13g2_buf_8 ahead of it, and the trim cell below, hold the advance
+# near 1.0 ns. With the buf_16 alone the routed advance came to 1.15 to
+# 1.20 ns (run C3).
 if { [llength $sram_clock_pins] > 0 } {
   set sram_clock_net [odb::dbNet_create $block sram_clk]
   set sram_delay_net [odb::dbNet_create $block sram_clk_delayed]
@@ -82,6 +83,75 @@ foreach corner { slow fast } {
     set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]]
     puts [format "SRAM clock %s %s: arrival %.3f ns, registers' mean %.3f ns, advance %.3f ns" \
       $corner [[$pin getInst] getName] $arrival $registers [expr { $registers - $arrival }]]
+  }
+}
+
+# SRAM clock trim
+# With the branch's fixed cells the advance follows the register tree's
+# insertion delay, which moves from build to build: 1.08 ns on extracted
+# wires in run R9, 1.21 ns in R15, against the planned 0.8 to 1.2 ns. One
+# cell ahead of the sg13g2_buf_8 trims it. Of the candidates, the flow keeps
+# the one whose estimated advance at the slow corner comes closest to
+# 0.94 ns, because extracted wires add 0.05 to 0.12 ns to the estimate (runs
+# C3, R15 and C4). That puts the routed advance near the planned 1.0 ns.
+proc sram_advance { pin corner } {
+  set registers [mean_clock_arrival core_clk $corner]
+  set vertex [lindex [[get_pins [[$pin getInst] getName]/A_CLK] vertices] 0]
+  set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]]
+  return [expr { $registers - $arrival }]
+}
+proc sram_mean_advance { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [sram_advance $pin slow] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+set sram_advance_target 0.94
+if { [llength $sram_clock_pins] > 0 } {
+  set best_master {}
+  set best_advance [sram_mean_advance $sram_clock_pins]
+  puts [format "SRAM clock trim none: estimated advance %.3f ns at slow" $best_advance]
+  set trim_net [odb::dbNet_create $block sram_clk_trimmed]
+  foreach master { sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 } {
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clk_trim]
+    [$sram_delay findITerm A] disconnect
+    [$trim findITerm A] connect $clock_net
+    [$trim findITerm X] connect $trim_net
+    [$sram_delay findITerm A] connect $trim_net
+    $trim setLocation {*}[$sram_delay getLocation]
+    $trim setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set advance [sram_mean_advance $sram_clock_pins]
+    puts [format "SRAM clock trim %s: estimated advance %.3f ns at slow" $master $advance]
+    if { abs($advance - $sram_advance_target) < abs($best_advance - $sram_advance_target) } {
+      set best_master $master
+      set best_advance $advance
+    }
+    [$sram_delay findITerm A] disconnect
+    odb::dbInst_destroy $trim
+    [$sram_delay findITerm A] connect $clock_net
+  }
+  if { $best_master eq {} } {
+    odb::dbNet_destroy $trim_net
+  } else {
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $best_master] sram_clk_trim]
+    [$sram_delay findITerm A] disconnect
+    [$trim findITerm A] connect $clock_net
+    [$trim findITerm X] connect $trim_net
+    [$sram_delay findITerm A] connect $trim_net
+    $trim setLocation {*}[$sram_delay getLocation]
+    $trim setPlacementStatus PLACED
+    global_connect
+    legalize
+  }
+  estimate_parasitics -placement
+  puts [format "SRAM clock trim kept: %s, estimated advance %.3f ns at slow" \
+    [expr { $best_master eq {} ? "none" : $best_master }] [sram_mean_advance $sram_clock_pins]]
+  foreach corner { slow fast } {
+    foreach pin $sram_clock_pins {
+      puts [format "SRAM clock %s %s: advance %.3f ns" $corner [[$pin getInst] getName] [sram_advance $pin $corner]]
+    }
   }
 }
 
