@@ -181,7 +181,11 @@ R16/T16 gave SIGNOFF PASS on both levels, wrote the same figures to runs/signoff
 and flat timing passed in all four sessions. The one failed step is the partition's
 own clock-tree check: the SRAM clock advance at the slow corner is 1.210 to 1.215 ns
 against the planned 0.8 to 1.2 ns. It stands in signoff/pending, and until it closes
-and a release run follows, the hand-off is release 1.1 at commit 8d4296a.
+and a release run follows, the hand-off is release 1.1 at commit 8d4296a. Commit
+c6c7d53 adds a trim cell to the partition's SRAM clock branch, which the clock tree
+stage chooses once the register tree is built; trial C4 (runs/c4_sram_clock_trim.rst)
+routed the partition with it at 0.957 to 0.961 ns. Neither level on main has been
+through `make signoff` with it.
 
 Run T14 had failed on three items, which this layout closes. The log's checks now
 wait for a clock edge with the reset asserted, because a random start can hold the
