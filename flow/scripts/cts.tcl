@@ -107,6 +107,17 @@ proc sram_mean_advance { pins } {
   }
   return [expr { $sum / [llength $pins] }]
 }
+# the trim cell between the clock port's net and the branch's buf_8
+proc insert_trim { master clock_net trim_net sram_delay } {
+  set trim [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] sram_clk_trim]
+  [$sram_delay findITerm A] disconnect
+  [$trim findITerm A] connect $clock_net
+  [$trim findITerm X] connect $trim_net
+  [$sram_delay findITerm A] connect $trim_net
+  $trim setLocation {*}[$sram_delay getLocation]
+  $trim setPlacementStatus PLACED
+  return $trim
+}
 set sram_advance_target 0.94
 if { [llength $sram_clock_pins] > 0 } {
   set best_master {}
@@ -114,13 +125,7 @@ if { [llength $sram_clock_pins] > 0 } {
   puts [format "SRAM clock trim none: estimated advance %.3f ns at slow" $best_advance]
   set trim_net [odb::dbNet_create $block sram_clk_trimmed]
   foreach master { sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 } {
-    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clk_trim]
-    [$sram_delay findITerm A] disconnect
-    [$trim findITerm A] connect $clock_net
-    [$trim findITerm X] connect $trim_net
-    [$sram_delay findITerm A] connect $trim_net
-    $trim setLocation {*}[$sram_delay getLocation]
-    $trim setPlacementStatus PLACED
+    set trim [insert_trim $master $clock_net $trim_net $sram_delay]
     estimate_parasitics -placement
     set advance [sram_mean_advance $sram_clock_pins]
     puts [format "SRAM clock trim %s: estimated advance %.3f ns at slow" $master $advance]
@@ -135,13 +140,7 @@ if { [llength $sram_clock_pins] > 0 } {
   if { $best_master eq {} } {
     odb::dbNet_destroy $trim_net
   } else {
-    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $best_master] sram_clk_trim]
-    [$sram_delay findITerm A] disconnect
-    [$trim findITerm A] connect $clock_net
-    [$trim findITerm X] connect $trim_net
-    [$sram_delay findITerm A] connect $trim_net
-    $trim setLocation {*}[$sram_delay getLocation]
-    $trim setPlacementStatus PLACED
+    insert_trim $best_master $clock_net $trim_net $sram_delay
     global_connect
     legalize
   }
