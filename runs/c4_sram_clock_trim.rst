@@ -120,7 +120,20 @@ power at the workload             35.6 mW             35.6 mW
 excepted endpoints                6,824               6,826
 ================================  ==================  ==================
 
-The trial ran on 6 threads, and ``make signoff`` runs the partition on 14, so its
-database need not be the one that ``make signoff`` builds. The committed clock tree
-script differs from the trial's only in its comments. The top has not been laid out
-on this partition, and no ``make signoff`` has run with the change.
+Repeat on 14 threads
+--------------------
+
+The trial ran on 6 threads, and ``make signoff`` runs the partition on 14. The
+committed clock tree script (commit cab434e) differs from the trial's in its comments
+and in one procedure that inserts the trim cell for the tries and for the kept cell.
+A second clone of cab434e took R15's stages up to detailed placement again and ran
+``make quad-gds quad-final_report quad-abstract NUM_CORES=14``. Its clock tree and
+global route logs match the trial's line for line except for paths and times, its
+detailed route database is byte for byte the trial's, and its final DEF and netlist
+match the trial's except for their headers. The partition that ``make signoff``
+builds from R15's placement at cab434e is therefore the one that the trial signed
+off above. The ECO database differs as a file, but not in what the final stage
+writes from it.
+
+The top has not been laid out on this partition in a sign-off run, and no ``make
+signoff`` has run with the change.
