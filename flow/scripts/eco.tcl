@@ -93,7 +93,11 @@ puts "eco: $violations router violations left by the route"
 set antennas [check_antennas]
 puts "eco: $antennas nets break an antenna rule after the route"
 
-if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical >= $rc_margin && $violations == 0 && $antennas == 0 } {
+# Setup is repaired up to the level's setup margin, not to zero. The top's
+# margin covers the partitions' views, which read a cascade through a
+# partition too early: in run T17 the route left +0.032 ns on the lane-phase
+# cascade into the skew unit, and flat timing read -0.062 ns.
+if { $setup_slack >= $setup_margin && $hold_slack >= 0 && $electrical >= $rc_margin && $violations == 0 && $antennas == 0 } {
   puts "eco: no setup, hold, capacitance, slew, router or antenna violation, database saved unchanged"
   file copy -force $level_dir/$::env(PREVIOUS_STAGE).odb $level_dir/eco.odb
   report_stage_time
@@ -130,7 +134,7 @@ if { $electrical < $rc_margin } {
 }
 # Sizing and pin swaps only: the buffering moves need global routes, which
 # the routed nets no longer have (RSZ-0074).
-if { $setup_slack < 0 } {
+if { $setup_slack < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_gate_cloning \
     -repair_tns 100 -max_passes 20
 }
