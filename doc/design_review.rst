@@ -76,7 +76,9 @@ First review
      - Each reset is seen by the other domain as a flag, the ring side accepts no
        access while the core is in reset, and the core side waits for the request to
        fall after any reset.
-     - Bench run ``test=resets``.
+     - Bench run ``test=resets``, which also sweeps a core reset across the end of 35
+       reads, and ``make reset-crossing`` (a ring reset across the core's take of a
+       write, with wire delays on the request fields).
    * - R8
      - SRAM input hold was understated (about 1.05 ns on ``A_DIN`` at the slow corner,
        1.38 ns at the table's end on ``A_ADDR``), so a clock advance of 0.8 ns left
@@ -142,7 +144,9 @@ Second review
      - The other domain's reset sets a flag asynchronously, the flag is synchronized
        and acts as a synchronous clear.
      - Bench run ``test=resets``; the crossings check of sign-off passes at both
-       levels (run R6).
+       levels (run R6). ``make reset-crossing`` sweeps each reset across the other
+       domain's take of the held fields and read data, and its self-test fails on
+       frame registers with a reset.
    * - S5
      - Per-burst skew and lane figures were overwritten two cycles later, long before
        the register ring could read them.

@@ -16,10 +16,10 @@ are in build/views/skathi_bcr_eco/. Outline, pins, pin orders, supplies, clocks,
 chains and port budgets are those of release 1.0. Where a figure of the ECO top
 differs, run W2 gives it beside T11's. The release run W12 of commit 8d4296a repeated
 W2's figures, and the commands these notes name for release 1.1 are those of that
-commit. The RTL after release 1.1 is laid out and signs off at both levels (run
-R16/T16 of commit 832fcff, on the layouts of run R15/T15), but it has no release run
-and its partition misses the planned SRAM clock advance, so these notes do not cover
-it.
+commit. The RTL on main adds the reset fixes after release 1.1 and is laid out anew
+at both levels (run R17/T17 of commit 2cf8b82). Both levels gave SIGNOFF PASS there,
+but flat timing missed setup on the lane-phase cascade into the skew unit, so that
+layout is not signed off and these notes do not cover it.
 
 Outline and pins
 ----------------

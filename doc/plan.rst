@@ -265,9 +265,9 @@ That holds through a reset too. The two frame registers of the ring node hold th
 request fields (ring half) and the read data (core half) while the other domain takes
 them, and the other domain learns of a reset only two of its own edges later. Neither
 frame register has a reset, so a reset of one side leaves the fields and the read
-data as they were. With a reset on them, a core reset just after the acknowledge had
-crossed returned ``ack`` = 1 with ``data`` = 0, and a ring reset just before the core
-took a write could land a mix of old and cleared fields.
+data as they are. With a reset on them, a core reset just after the acknowledge has
+crossed would return ``ack`` = 1 with ``data`` = 0, and a ring reset just before the
+core takes a write could land a mix of old and cleared fields.
 
 =======================  =========================================================
 Reset                    Outcome
@@ -283,14 +283,20 @@ ring alone               The ring side forgets its frame. The core side lets a c
 Reset release
 ~~~~~~~~~~~~~
 
-In release 1.0 ``rst_n`` reached five synchronizers, the top's ``u_core_reset`` and
-one ``bcr_reset_sync`` in each partition. A rise of ``rst_n`` close to a ``clk`` edge
-lets each of them resolve on that edge or the next, so a partition could leave reset
-a cycle before or after the top and the other partitions. The reset study
-(``make reset-study-selftest``) shows what that does. Its bench binds into every
-``bcr_sync`` whose input rises near the edge, forces each first stage early or late
-in all 32 patterns, and compares the ports with the reference model cycle for cycle.
-On release 1.0 the two patterns in which all five agree pass and the 30 splits fail.
+One synchronizer decides the core domain's release. The partitions' ``rst_n`` pins
+take the top's synchronized reset (after its ``test_mode`` mux), so the partitions'
+synchronizers see a synchronous input and all four release on the same edge, two
+edges after the top.
+
+A synchronizer per partition on the port's ``rst_n`` would not do. A rise of ``rst_n``
+close to a ``clk`` edge lets each of the five synchronizers resolve on that edge or the
+next, so a partition could leave reset a cycle before or after the top and the other
+partitions. The reset study (``make reset-study-selftest``) shows what that does. Its
+bench binds into every ``bcr_sync`` whose input rises near the edge, forces each first
+stage early or late in all 32 patterns, and compares the ports with the reference
+model cycle for cycle. With five synchronizers (release 1.0's wiring, which the
+self-test puts back in a copy) the two patterns in which all five agree pass and the
+30 splits fail.
 
 ====================================  ===================================================
 Interface between top and partition   A partition one cycle early or late
@@ -321,11 +327,8 @@ matched the model. A user would see only the lane outputs in the first cycles af
 a reset, but they could differ from partition to partition and from reset to reset,
 which the specification cannot state.
 
-Release 1.1 therefore decides the release in one place. The partitions' ``rst_n``
-pins take the top's synchronized reset (after its ``test_mode`` mux), so the
-partitions' synchronizers see a synchronous input and all four release on the same
-edge. The top then leaves reset two edges before the partitions. There were two ways
-to deal with that lead:
+With one synchronizer the top leaves reset two edges before the partitions. There
+were two ways to deal with that lead:
 
 - keep it and state it, with the release given as offsets from the edge ``F`` on which
   ``u_core_reset``'s first stage takes the 1 (top at ``F+1``, partitions at ``F+3``);
@@ -337,16 +340,14 @@ cycles in which it runs alone: the earliest window announcement is in cycle ``F+
 and a ring access reaches a partition many cycles later. The only change a user sees
 is that the lanes take their first word in cycle ``F+3`` rather than ``F+1``, and
 since ``L`` is at least 6 no window can cover the two words lost. This form adds no
-cell, no scan flop and no crossing, so release 1.1 could make it as a metal-only ECO on
-release 1.0's routed top, by re-rooting the partitions' branch of the ``rst_n`` tree at
-the synchronized reset. The RTL now holds the change. The second form would have added two flops, a mux and a chain
-change, moved the ring's core-reset flag and the reset crossing onto the delayed
+cell, no scan flop and no crossing. The second form would have added two flops, a mux
+and a chain change, moved the ring's core-reset flag and the reset crossing onto the delayed
 reset, and needed free space at the top for cells. The interface document gives the
 offsets under "Resets", and the reference model holds the lanes off for the first two
 words after a core reset.
 
-The new path, from ``u_core_reset``'s second stage to both flops of each partition's
-synchronizer, crosses the partitions' ``rst_n`` pins. The partition's timing view
+The path from ``u_core_reset``'s second stage to both flops of each partition's
+synchronizer crosses the partitions' ``rst_n`` pins. The partition's timing view
 describes that pin as an asynchronous input (a maximum delay that ignores clock
 latency, with hold cut), so the top's sign-off cannot time recovery and removal into
 the partitions. Flat timing times it (``make flat-timing``): recovery at the slow
@@ -374,17 +375,14 @@ clock pins about 1.0 ns ahead of the logic:
 built with the clock tree. The SRAM clock pins are kept off the register tree and
 hang on one sg13g2_buf_16 in the middle of the partition, driven from the port
 through one sg13g2_buf_8 and one trim cell, while the register tree has eight to ten
-levels of buffers. Without the buf_8 the routed advance came to 1.15 to 1.20 ns, at
-the edge of the 0.8 to 1.2 ns band (run C3). With it, the advance follows the
-register tree's insertion delay from one build to the next: 1.08 ns at the slow
-corner in run R9, 1.21 ns in R15. The trim cell is therefore chosen once the tree
-is built. The flow tries no cell, sg13g2_buf_2, sg13g2_buf_4, sg13g2_dlygate4sd1_1
-and sg13g2_dlygate4sd2_1 ahead of the buf_8 and keeps the one whose estimated
-advance at the slow corner comes closest to 0.94 ns, since extracted wires add
-0.05 to 0.12 ns to the estimate (runs C3, R15, C4). On R15's placement it kept the
-sg13g2_dlygate4sd1_1, and the routed advance came to 0.96 ns at the slow corner and
-0.39 ns at the fast corner (run C4). Hold repair adds the buffers that the smaller
-advance leaves at the SRAM inputs.
+levels of buffers. The register tree's insertion delay moves by up to 0.13 ns from
+one build to the next (runs R9 and R15), so the trim cell is chosen once the tree is
+built. The flow tries no cell, sg13g2_buf_2, sg13g2_buf_4, sg13g2_dlygate4sd1_1 and
+sg13g2_dlygate4sd2_1 ahead of the buf_8 and keeps the one whose estimated advance at
+the slow corner comes closest to 0.94 ns, because extracted wires add 0.05 to 0.12 ns
+to the estimate (runs C3 and C4). In run R17 it kept the sg13g2_dlygate4sd1_1, and the routed
+advance is 0.957 to 0.961 ns at the slow corner and 0.386 to 0.389 ns at the fast corner. Hold repair adds the buffers that the advance
+leaves at the SRAM inputs.
 
 The registers that drive ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR`` have no
 asynchronous reset. A reset is asserted at any time, and a clear landing between the
@@ -587,9 +585,11 @@ changed. A few choices are not the tools' defaults:
   sign-off reads it, in each mode at each corner in a session of its own, with the
   parasitics read ahead of the SDC, because the flow's union of the modes times the
   scan enable at the functional period and read the top 0.35 ns worse than sign-off
-  (run F1). The final report prints the same four readings. Where setup, hold (on
-  the flow's stricter constraints) or a driver's load fails (a load counts with
-  sign-off's 1.12 capacitance factor), or the route left violations, it resizes,
+  (run F1). The final report prints the same four readings. Where setup is short
+  of the level's setup margin (0.05 ns in the partition, 0.3 ns at the top, which
+  covers the partitions' views on the lane-phase cascade), hold (on the flow's
+  stricter constraints) or a driver's load fails (a load counts with sign-off's 1.12
+  capacitance factor), or the route left violations, it resizes,
   swaps pins and buffers, and reroutes the touched nets together with every
   violation, with the route's own cap. It keeps the
   result only if it has fewer router violations, or as many and no worse timing or

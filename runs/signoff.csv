@@ -3,36 +3,36 @@ bcr_quad,bench_burst_spacing_cycles,2
 bcr_quad,bench_cycles,6202
 bcr_quad,bench_edges_per_cycle,128
 bcr_quad,bench_log_updates_per_burst,1
-bcr_quad,cell_area_um2,747135
+bcr_quad,cell_area_um2,747228
 bcr_quad,core_area_um2,1.99744e+06
 bcr_quad,die_area_um2,2.02222e+06
-bcr_quad,excepted_endpoints,6824
+bcr_quad,excepted_endpoints,6826
 bcr_quad,exceptions,7
-bcr_quad,hold_slack_ns,0.064679
+bcr_quad,hold_slack_ns,0.064979
 bcr_quad,max_delays_ns,5.5
 bcr_quad,period_ns,8.695
-bcr_quad,power_mw,35.6448
-bcr_quad,setup_slack_ns,0.13399
+bcr_quad,power_mw,35.6491
+bcr_quad,setup_slack_ns,0.1413
 bcr_quad,synth_cells,46119
-bcr_quad,timed_endpoints,26449
-bcr_quad,wire_length_um,3.79602e+06
+bcr_quad,timed_endpoints,26450
+bcr_quad,wire_length_um,3.79687e+06
 skathi_bcr,bench_burst_spacing_cycles,2
 skathi_bcr,bench_cycles,6202
 skathi_bcr,bench_edges_per_cycle,128
 skathi_bcr,bench_log_updates_per_burst,1
-skathi_bcr,cell_area_um2,310130
+skathi_bcr,cell_area_um2,310711
 skathi_bcr,core_area_um2,1.04175e+07
 skathi_bcr,die_area_um2,1.04729e+07
-skathi_bcr,excepted_endpoints,4264
+skathi_bcr,excepted_endpoints,4262
 skathi_bcr,exceptions,11
-skathi_bcr,hold_slack_ns,0.09695
+skathi_bcr,hold_slack_ns,0.096738
 skathi_bcr,max_delays_ns,10.5
 skathi_bcr,period_ns,8.695
-skathi_bcr,power_mw,153.561
-skathi_bcr,setup_slack_ns,0.253386
+skathi_bcr,power_mw,153.535
+skathi_bcr,setup_slack_ns,0.032336
 skathi_bcr,synth_cells,13174
-skathi_bcr,timed_endpoints,17977
-skathi_bcr,wire_length_um,1.44687e+06
+skathi_bcr,timed_endpoints,17976
+skathi_bcr,wire_length_um,1.44439e+06
 skathi_bcr_eco,bench_burst_spacing_cycles,2
 skathi_bcr_eco,bench_cycles,6202
 skathi_bcr_eco,bench_edges_per_cycle,128
