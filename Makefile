@@ -317,7 +317,7 @@ wire-delays:
 # ---------------------------------------------------------------------------
 # Testbench
 # ---------------------------------------------------------------------------
-BENCH_RUNS = workload latency hazards relock frequency resets snapshots loop_hold loop_edge loop_beyond
+BENCH_RUNS = workload latency hazards relock frequency resets snapshots loop_hold loop_edge loop_beyond long_readout
 BENCH_DIR = build/bench
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/skathi_bcr.json'))['files']))")

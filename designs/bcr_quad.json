@@ -58,7 +58,8 @@
       "+test=snapshots",
       "+test=loop_hold",
       "+test=loop_edge",
-      "+test=loop_beyond"
+      "+test=loop_beyond",
+      "+test=long_readout"
     ]
   },
   "spec": "doc/interface.rst",

@@ -539,9 +539,12 @@ module skathi_bcr_tb;
   // ------------------------------------------------------------ log readout
   int readout_count_reg;
 
+  // A count of 0 reads 1024 records.
   task automatic readout(int part, int start, int count, bit check, output logic [127:0] records[$]);
     longint limit;
     logic [127:0] record;
+    int length;
+    length = (count == 0) ? 1024 : count;
     beats.delete();
     records.delete();
     ring_write(0, 5, {6'd0, 10'(start), 14'd0, 2'(part)});
@@ -550,14 +553,14 @@ module skathi_bcr_tb;
       readout_count_reg = count;
     end
     ring_write(0, 7, 32'd1);
-    limit = cyc + 40 * count + 400;
-    while (beats.size() < 2 * count) begin
-      if (cyc > limit) fail($sformatf("readout of %0d records gave %0d beats", count, beats.size()));
+    limit = cyc + 40 * length + 400;
+    while (beats.size() < 2 * length) begin
+      if (cyc > limit) fail($sformatf("readout of %0d records gave %0d beats", length, beats.size()));
       @(posedge clk);
     end
     repeat (20) @(posedge clk);
-    if (beats.size() != 2 * count) fail($sformatf("readout of %0d records gave %0d beats", count, beats.size()));
-    for (int r = 0; r < count; r++) begin
+    if (beats.size() != 2 * length) fail($sformatf("readout of %0d records gave %0d beats", length, beats.size()));
+    for (int r = 0; r < length; r++) begin
       record = {beats[2*r + 1], beats[2*r]};
       records.push_back(record);
       if (check) begin
@@ -1779,6 +1782,29 @@ module skathi_bcr_tb;
     end
   endtask
 
+  // ------------------------------------------------------------ run: long_readout
+  // Every slot is written before the readouts, because a record that was never
+  // written reads as undefined and the netlist runs start from random SRAM contents.
+  task automatic run_long_readout();
+    logic [127:0] records[$];
+    logic [31:0] rdata;
+    all_lanes(40, 11, 32768, 0, 2);
+    for (int slot = 0; slot < 1024; slot++) plan(slot, 1, 1'b1, 2);
+    finish_plan();
+
+    // count 0 reads all 1024 records, from a start that wraps
+    readout(2, 700, 0, 1'b1, records);
+    ring_expect(0, 7, 32'd0, "long readout: READOUT_GO after 1024 records");
+
+    // 128 records, or 256 reads
+    readout(1, 1000, 128, 1'b1, records);
+
+    // a count above 1024 wraps over the slots
+    readout(3, 1020, 1030, 1'b1, records);
+    ring_read(0, 6, rdata);
+    if (rdata != 32'd1030) fail($sformatf("long readout: READOUT_COUNT read 0x%0h", rdata));
+  endtask
+
   // ------------------------------------------------------------ main
   initial begin
     cyc = 0;
@@ -1831,6 +1857,7 @@ module skathi_bcr_tb;
       "loop_hold": run_loop_hold();
       "loop_edge": run_loop_edge();
       "loop_beyond": run_loop_beyond();
+      "long_readout": run_long_readout();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge clk);
