@@ -6,25 +6,14 @@ Skathi-BCR reaches the chip as one hard block, ``skathi_bcr``. Inside it the fou
 (burst windows, skew unit, log readout and register ring node) in a strip along the
 north edge. The chip places the top's abstract and times the top's Liberty views, so the
 partitions never appear at the chip level. The figures below come from the ``make
-signoff`` release run R11 (``bcr_quad``) and T11 (``skathi_bcr``) of commit 8f18acb, and each
-names the output it was read from. Ports, latencies and registers are defined in the Skathi-BCR interface
-document.
-
-Release 1.1 changes only the reset wiring of the top, by a metal-only ECO on release
-1.0's routed top, with the partitions as released (see "Resets"). Its hand-off views
-are in build/views/skathi_bcr_eco/. Outline, pins, pin orders, supplies, clocks, scan
-chains and port budgets are those of release 1.0. Where a figure of the ECO top
-differs, run W2 gives it beside T11's. The release run W12 of commit 8d4296a repeated
-W2's figures, and the commands these notes name for release 1.1 are those of that
-commit. The RTL on main adds the reset fixes after release 1.1 and is laid out anew
-at both levels (run R17/T17 of commit 2cf8b82). Both levels gave SIGNOFF PASS there,
-but flat timing missed setup on the lane-phase cascade into the skew unit, so that
-layout is not signed off and these notes do not cover it.
+signoff`` run R18 (``bcr_quad``) and T18 (``skathi_bcr``) of commit a91cadb, and each
+names the output it was read from. Ports, latencies and registers are defined in the
+Skathi-BCR interface document.
 
 Outline and pins
 ----------------
 
-The block is 4077.12 x 2551.50 um, an aspect of 1.60:1 and a die of 10.403 mm2 (T11,
+The block is 4092.48 x 2559.06 um, an aspect of 1.60:1 and a die of 10.473 mm2 (T18,
 sign-off report). It is built in R0 and is placed that way, with the time-to-digital
 front end to its west and the DQ capture block to its east. No other orientation was
 checked. The south edge carries no pins.
@@ -32,18 +21,18 @@ checked. The south edge carries no pins.
 =====  =================================================  =====  ==================  ======================
 Edge   Ports                                              Pins   Layers              Span (um)
 =====  =================================================  =====  ==================  ======================
-west   ``ts_edge_mask``, ``ts_fine_time``                 1,152  Metal3 and Metal5   y 255.78 to 1840.44
-east   ``rec_phase``, ``rec_period``, ``rec_edge_mask``,  528    Metal3 and Metal5   y 571.62 to 1840.44
+west   ``ts_edge_mask``, ``ts_fine_time``                 1,152  Metal3 and Metal5   y 256.62 to 1848.00
+east   ``rec_phase``, ``rec_period``, ``rec_edge_mask``,  528    Metal3 and Metal5   y 574.56 to 1848.00
        ``rec_lock``
-north  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,  114    Metal2 and Metal4   x 1929.12 to 2146.08
+north  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,  114    Metal2 and Metal4   x 1936.80 to 2153.76
        ``ring_in``, ``ring_out``, ``seq_*``, ``log_*``,
        ``scan_en``, ``test_mode``, ``scan_in[19:16]``,
        ``scan_out``
-north  ``scan_in[7:0]``                                   8      Metal2 and Metal4   x 991.20 to 1004.64
-north  ``scan_in[15:8]``                                  8      Metal2 and Metal4   x 3014.88 to 3028.32
+north  ``scan_in[7:0]``                                   8      Metal2 and Metal4   x 995.04 to 1008.48
+north  ``scan_in[15:8]``                                  8      Metal2 and Metal4   x 3026.40 to 3039.84
 =====  =================================================  =====  ==================  ======================
 
-Every pin is 0.30 um wide and 1.0 um deep (T11, final DEF). On the west and east edges
+Every pin is 0.30 um wide and 1.0 um deep (T18, final database). On the west and east edges
 each height carries two pins, one on Metal3 and one on Metal5, at a pitch of 1.68 um
 with wider gaps between some lanes. The north pins alternate between Metal2 and Metal4 at 1.92 um. A lane's
 72 timestamp pins lie at the heights of the partition pins that take them, and its
@@ -78,8 +67,8 @@ Metal2-Metal5  signals of both levels and the block's signal pins, and in the
 TopMetal1      the partitions' supply straps, which are their supply pins, the
                lane-phase pass-through of the partitions, the top's straps in the
                strip, channels and margins, and top-level signals
-TopMetal2      the block's supply straps, which are its supply pins, and 10,422 um
-               of top-level signal wire (T11, sign-off report)
+TopMetal2      the block's supply straps, which are its supply pins, and 7,888 um
+               of top-level signal wire (T18, sign-off report)
 =============  ==================================================================
 
 The chip routes around the outline and brings its supplies to the TopMetal2 straps.
@@ -92,19 +81,21 @@ Power
 The block has one supply domain with the pins ``VDD`` and ``VSS``. Inside each
 partition the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` are tied to ``VDD`` and
 ``VSS``, so the SRAM arrays run on the core supply. The supply pins are the top's
-horizontal TopMetal2 straps (T11, final DEF). Heights are strap centres from the die's
-south edge.
+horizontal TopMetal2 straps (T18, final database). Heights are strap centres from the
+die's south edge.
 
-=====  =====  ==============================================  ========  ======================================
-Net    Width  Heights (um)                                    Pitch     Extent in x (um)
-=====  =====  ==============================================  ========  ======================================
-VDD    5.0    58.58 to 2477.78, 33 straps                     75.6 um   4.80 to 4072.32
-VDD    5.0    10.00, one strap in three pieces                          4.80 to 1115.70, 1567.10 to 3156.90,
-                                                                        3608.30 to 4064.10
-VSS    5.0    20.78 to 2515.58, 34 straps                     75.6 um   4.80 to 4072.32
-VSS    2.0    1032.90, one strap in three pieces                        17.30 to 1153.50, 1529.30 to 3194.70,
-                                                                        3570.50 to 4072.32
-=====  =====  ==============================================  ========  ======================================
+=====  =====  ==================================  ========  ============================================
+Net    Width  Heights (um)                        Pitch     Extent in x (um)
+=====  =====  ==================================  ========  ============================================
+VDD    5.0    62.36 to 2481.56, 33 straps         75.6 um   4.80 to 4087.68
+VDD    2.5    10.00                                         4.80 to 1191.30
+VDD    2.0    10.00, in two pieces                          1529.30 to 3194.70, 3570.50 to 4087.68
+VSS    5.0    24.56 to 2519.36, 34 straps         75.6 um   4.80 to 4087.68
+VSS    2.0    14.00, in two pieces                          1529.30 to 3194.70, 3570.50 to 4087.68
+VSS    2.0    16.39                                         17.30 to 1153.50
+VSS    2.0    1036.68, in three pieces                      17.30 to 1153.50, 1529.30 to 3194.70,
+                                                            3570.50 to 4087.68
+=====  =====  ==================================  ========  ============================================
 
 The straps end just inside the west and east edges, at the x shown. The chip's grid
 meets them there, or runs TopMetal2 straps of its own at the same heights across the
@@ -119,39 +110,39 @@ figures are of the 1.20 V typical supply (sign-off report of each level).
 ================  ======  ===============  ===============
 Level             Budget  VDD              VSS
 ================  ======  ===============  ===============
-bcr_quad (R11)    2.0%    0.08% (0.95 mV)  0.18% (2.12 mV)
-skathi_bcr (T11)  1.0%    0.68% (8.19 mV)  0.06% (0.76 mV)
+bcr_quad (R18)    2.0%    0.09% (1.12 mV)  0.16% (1.92 mV)
+skathi_bcr (T18)  1.0%    0.12% (1.40 mV)  0.41% (4.88 mV)
 ================  ======  ===============  ===============
 
-The top's worst VDD point is an input buffer on the west edge (``input7494`` at 17.25,
-574.73 um). Note that sign-off held both nets ideal over their TopMetal2 pin shapes,
-so the drop along the straps themselves, each about 4 mm long, and in the chip's grid
-is not in these figures. The block draws 146.1 mW at the typical corner on
-the testbench's workload run (T11), and one partition on its own draws 33.8 mW (R11).
+The top's worst VDD point lies at the west edge (15.84, 317.52 um) and its worst VSS
+point in the channel between the partition rows (1114.08, 1031.94 um). Note that
+sign-off held both nets ideal over their TopMetal2 pin shapes, so the drop along the
+straps themselves, each about 4 mm long, and in the chip's grid is not in these
+figures. The block draws 153.5 mW at the typical corner on
+the testbench's workload run (T18), and one partition on its own draws 35.6 mW (R18).
 
 Clocks
 ------
 
 ``core_clk`` enters on ``clk`` at 115 MHz (8.695 ns). The pin feeds two things. One is
 the partitions' clock branches, four chains of sg13g2_buf_16 along the channels, which
-reach the four ``clk`` pins within 0.10 ns of each other at the slow corner. The other is
-the top's own tree, behind 16 sg13g2_buf_16 stages that delay it onto the partitions'
-registers (T11, final netlist). Insertion delays from the ``clk`` pin are given in ns, as the
+reach the four ``clk`` pins within 0.04 ns of each other at the slow corner. The other is
+the top's own tree, behind 17 sg13g2_buf_16 stages that delay it onto the partitions'
+registers (T18, final netlist). Insertion delays from the ``clk`` pin are given in ns, as the
 mean with the range in parentheses:
 
 ==============================================  ======================  =====  ======================
 Point                                           Slow                    Typ    Fast
 ==============================================  ======================  =====  ======================
-top's ``core_clk`` registers                    3.032 (2.922 to 3.143)  1.925  1.328 (1.283 to 1.393)
-partitions' ``clk`` pins                        1.334 to 1.431          n/m    0.594 to 0.651
-registers behind a partition's ``clk`` pin      1.686 (1.473 to 1.767)  1.048  0.692 (0.621 to 0.723)
-top's ``ring_clk`` registers                    0.903 (0.883 to 1.014)  0.562  0.374 (0.366 to 0.422)
+top's ``core_clk`` registers                    3.108 (2.974 to 3.186)  1.975  1.366 (1.314 to 1.410)
+partitions' ``clk`` pins                        1.404 to 1.441          n/m    0.624 to 0.639
+registers behind a partition's ``clk`` pin      1.774 (1.604 to 1.845)  1.101  0.727 (0.656 to 0.799)
+top's ``ring_clk`` registers                    0.924 (0.899 to 1.003)  0.575  0.383 (0.373 to 0.416)
 ==============================================  ======================  =====  ======================
 
-The means at the top come from the T11 sign-off report, and the ranges and the
-partitions' pins from the T11 clock-tree check on extracted wires, which did not read
-the typical corner (n/m, not measured). The row behind a partition's pin is R11's
-clock-tree check, with the typical mean from R11's sign-off report.
+The slow and fast figures come from the T18 and R18 clock-tree checks on extracted
+wires, which do not read the typical corner (n/m, not measured). The typical means
+are the sign-off reports' of each level.
 
 The port budgets count from the mean at the top's registers,
 because the partitions' registers are hidden behind their timing views. Flat, no
@@ -159,12 +150,12 @@ insertion to the partitions' registers was reported. Adding the two partition ro
 gives only an estimate, because the partition's own figure was read with a
 sg13g2_buf_4 at its ``clk`` pin, while in the block a buf_16 branch drives it. The edge
 at that pin matters. The partition's Liberty view, which takes an ideal edge at the
-pin, gives a latest clock tree path of 1.524 ns slow, 0.957 ns typical and 0.642 ns
-fast for a rising edge (R11).
+pin, gives a latest clock tree path of 1.610 ns slow, 1.035 ns typical and 0.722 ns
+fast for a rising edge (R18).
 
 The SDC drives every input, ``clk`` included, from an sg13g2_buf_4, and every figure
 here assumes that edge at the ``clk`` pin. The transition itself was not reported in
-R11/T11. A slower edge from the chip's clock tree adds to the insertion. The uncertainty
+R18/T18. A slower edge from the chip's clock tree adds to the insertion. The uncertainty
 is 0.3 ns for setup and 0.05 ns for hold on both clocks in both modes, with 5% on-chip
 variation on cells and wires.
 
@@ -182,14 +173,19 @@ Either can be asserted at any time, also without a clock. Each is released throu
 two-flop synchronizer at the top, and the clock must run for the release. The ring
 domain leaves reset at the second rising ``ring_clk`` edge after ``ring_rst_n`` rises.
 
-In release 1.1 one synchronizer decides the core domain's release. Call ``F`` the
-``clk`` edge at which its first stage takes the 1, which is the first or the second
-rising edge after ``rst_n`` rises. The top's units leave reset at edge ``F+1`` and all
-four partitions at edge ``F+3``, for any rise time of ``rst_n``, because the partitions'
-``rst_n`` pins take the top's synchronized reset and their own synchronizers see a
-synchronous input. A read command is taken from cycle ``F+1`` on, and the lanes take
-their first timestamp word in cycle ``F+3`` (Skathi-BCR interface, "Resets"). The
-chip therefore needs no timing of ``rst_n`` against ``clk``.
+One synchronizer decides the core domain's release. Call ``F`` the ``clk`` edge at
+which its first stage takes the 1, which is the first or the second rising edge after
+``rst_n`` rises. The top's units leave reset at edge ``F+1`` and all four partitions at
+edge ``F+3``, for any rise time of ``rst_n``, because the partitions' ``rst_n`` pins
+take the top's synchronized reset and their own synchronizers see a synchronous input.
+A read command is taken from cycle ``F+1`` on, and the lanes take their first timestamp
+word in cycle ``F+3`` (Skathi-BCR interface, "Resets"). The chip therefore needs no
+timing of ``rst_n`` against ``clk``.
+
+A reset of one domain alone may come in the middle of a ring access or a log update.
+A frame that leaves with ``ack`` = 1 then carries the value read, a register write
+lands whole or not at all, and a log record is written whole or not at all. The
+Skathi-BCR interface gives each case under "Crossing and resets" and "Corner cases".
 
 The SDC bounds each reset pin to its synchronizer with a maximum delay and cuts hold,
 since the pins are asynchronous. Sign-off checks recovery and removal from each
@@ -198,20 +194,15 @@ two synchronizers in the top's sign-off, and each partition's in the partition's
 synchronizers' own inputs are not checked there. The path from the top's
 synchronized reset into the partitions' synchronizers crosses the partitions' ``rst_n``
 pins, whose timing view is that of an asynchronous input, so the top's sign-off does not
-time it. Flat timing does (``make flat-timing-eco`` at commit 8d4296a), with recovery at the slow corner
-and removal at the fast corner on all eight flops. Run W2 gave +4.662 ns of recovery
-(``u_quad_sw``) and +0.604 ns of removal (``u_quad_nw``).
+time it. Flat timing does (``make flat-timing``), with recovery at the slow corner
+and removal at the fast corner on all eight flops. Run R18/T18 gave +5.348 ns of recovery
+(``u_quad_nw``) and +0.736 ns of removal (``u_quad_ne``).
 
 In test mode both synchronizer levels are bypassed and the whole core domain follows
 ``rst_n``, and the tester holds both resets high while it shifts. The SDC bounds that
 path from the pin to every core register to 8.0 ns: 2.5 ns in the top up to the
 partitions' ``rst_n`` pins and 5.5 ns inside a partition. Flat timing holds the whole
 path to 8.0 ns in shift mode.
-
-In release 1.0 the partitions took ``rst_n`` from the port into their own
-synchronizers, so a release near a ``clk`` edge could let a partition leave reset a
-cycle apart from the top and from the others. The lanes of such a partition took
-their first word a cycle early or late (plan, "Reset release").
 
 Scan
 ----
@@ -224,7 +215,7 @@ sit where a chain changes clock branch. A chain of N flip-flops shows the bit fr
 ``scan_in`` on ``scan_out`` after N rising edges, half a cycle after the last of them,
 so the tester samples ``scan_out`` before the next rising edge. The lengths come from
 scan_chains.txt of both levels, and every chain shifted on the final netlists in the
-shift simulation of R11 and T11.
+shift simulation of R18 and T18.
 
 =====  ===========================================  ==========  =======  ========
 Chain  Runs through                                 Flip-flops  Latches  Clock
@@ -263,7 +254,7 @@ output's budget is the time that the outside needs before the next edge. Both co
 from the mean clock arrival at the top's registers, and the earliest arrival and the
 output hold are 0.0 ns for every port with a budget. Every port was signed off with an sg13g2_buf_4
 driver and a 10 fF load. For example, a timestamp bit at the slow corner may reach
-its pin up to 6.532 ns after the edge at ``clk``, which is its budget added to the mean
+its pin up to 6.608 ns after the edge at ``clk``, which is its budget added to the mean
 arrival at the top's registers.
 
 =========================================  ===  ==========  ==========  ========
@@ -323,7 +314,7 @@ check arcs. The chip reads the first for max analysis and the second for min ana
 (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). A tool that takes one
 library per corner gets the longest paths only, which is optimistic for hold at the
 block's outputs. ``log_data`` is the case in point: at the slow corner its
-shortest-path arc lies up to 1.962 ns below its longest (T11).
+shortest-path arc lies up to 1.881 ns below its longest (T18, hand-off views).
 
 Both libraries start as ``write_timing_model`` models and are then calibrated against
 the level's netlist and the SPEF that sign-off reads, in the functional mode. The
@@ -332,7 +323,7 @@ variation of the paths behind an input out of its check arcs. So every port is t
 both ways, and the arc behind the port's worst figure is moved by the difference. The
 partition's view is written in the flow's mode, with the scan controls free, and the
 calibration takes its ``rst_n`` arc from the functional path, which moves it by
-2.024 ns at the slow corner (R11). The view check (``make check-views``) then times
+2.169 ns at the slow corner (R18). The view check (``make check-views``) then times
 every port again from the delivered files. Note what that check can and cannot show.
 It confirms the delivered pair against the delivered netlist and SPEF, at ideal input
 transition and the SDC's output loads, where the views were calibrated. It does not test the arcs at other
@@ -357,10 +348,9 @@ capacitance by corner as shown. Slack at hand-off, in ns:
 Reading                                func setup  func setup  shift setup  hold
                                        slow        fast        slow         fast
 =====================================  ==========  ==========  ===========  =========
-``skathi_bcr`` sign-off (T11)          +0.226      +2.240      +3.858       +0.094
-flat, both levels (R11/T11)            +0.051      +2.117      +1.915       +0.093
-release 1.1 top sign-off (W2)          +0.230      +2.240      +3.516       +0.093
-flat, release 1.1 (R11/W2)             +0.057      +2.117      +1.211       +0.093
+``skathi_bcr`` sign-off (T18)          +0.282      +2.135      +0.362       +0.097
+``bcr_quad`` sign-off (R18)            +0.141      +0.666      +1.320       +0.065
+flat, both levels (R18/T18)            +0.188      +2.022      +2.393       +0.071
 =====================================  ==========  ==========  ===========  =========
 
 Technology set-up
@@ -398,8 +388,9 @@ What was not checked
   0.58 ns at a neighbour's input, and the views take input slews as ideal. The top's
   0.3 ns setup margin and flat timing cover this inside the block. Stronger output
   buffers left TopMetal1 shorts over the north SRAM strip (run D1) and were not kept.
-- The stricter antenna deck was not run, and the release DRC ran the kit's 590 rules
-  without its extra rules.
+- The stricter antenna deck was not run. Sign-off's DRC ran 862 of the kit's KLayout
+  rules and did not check density, and it took each partition and SRAM as a black box
+  at the top (T18).
 - No chip-level timing was run. The ports were timed against the driver, load and
   budgets above, not against the real neighbours.
 - The typical corner was not timed flat.
@@ -412,6 +403,7 @@ What was not checked
 - The reset study forces the release one edge early or late in the RTL. It does not
   model a synchronizer that takes longer than a cycle to resolve, and it releases
   ``rst_n`` at one point before the edge with ``test_mode`` low.
-- The top's repair aims at 0.3 ns of setup margin through the partitions' views and
-  stopped at +0.226 ns (T11). Flat timing reads +0.051 ns, because the partitions'
-  output views take the slew at a neighbour's input as ideal and the load as lumped.
+- The top's repair aims at 0.3 ns of setup margin through the partitions' views, and
+  its ECO stage repairs the routed top up to it (T18: +0.282 ns in sign-off). Flat
+  timing reads +0.188 ns on the same cascade, because the partitions' output views take
+  the slew at a neighbour's input as ideal and the load as lumped.

@@ -380,7 +380,7 @@ one build to the next (runs R9 and R15), so the trim cell is chosen once the tre
 built. The flow tries no cell, sg13g2_buf_2, sg13g2_buf_4, sg13g2_dlygate4sd1_1 and
 sg13g2_dlygate4sd2_1 ahead of the buf_8 and keeps the one whose estimated advance at
 the slow corner comes closest to 0.94 ns, because extracted wires add 0.05 to 0.12 ns
-to the estimate (runs C3 and C4). In run R17 it kept the sg13g2_dlygate4sd1_1, and the routed
+to the estimate (runs C3 and C4). In run R18 it kept the sg13g2_dlygate4sd1_1, and the routed
 advance is 0.957 to 0.961 ns at the slow corner and 0.386 to 0.389 ns at the fast corner. Hold repair adds the buffers that the advance
 leaves at the SRAM inputs.
 

@@ -76,4 +76,6 @@ C4     bcr_quad    trial sign-off    +0.141       0.000       +0.065    0       
 R17    bcr_quad    make signoff      +0.141       0.000       +0.065    0         0      747,228         r17_t17_make_signoff.rst
 T17    skathi_bcr  make signoff      +0.032       0.000       +0.097    0         0      310,711         r17_t17_make_signoff.rst
 D4     skathi_bcr  final report      +0.282       0.000       +0.097    n/a       0      n/a             d4_top_eco_setup_margin.rst
+R18    bcr_quad    make signoff      +0.141       0.000       +0.065    0         0      747,228         r18_t18_make_signoff.rst
+T18    skathi_bcr  make signoff      +0.282       0.000       +0.097    0         0      310,821         r18_t18_make_signoff.rst
 =====  ==========  ================  ===========  ==========  ========  ========  =====  ==============  ============================

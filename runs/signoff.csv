@@ -20,19 +20,19 @@ skathi_bcr,bench_burst_spacing_cycles,2
 skathi_bcr,bench_cycles,6202
 skathi_bcr,bench_edges_per_cycle,128
 skathi_bcr,bench_log_updates_per_burst,1
-skathi_bcr,cell_area_um2,310711
+skathi_bcr,cell_area_um2,310821
 skathi_bcr,core_area_um2,1.04175e+07
 skathi_bcr,die_area_um2,1.04729e+07
 skathi_bcr,excepted_endpoints,4262
 skathi_bcr,exceptions,11
-skathi_bcr,hold_slack_ns,0.096738
+skathi_bcr,hold_slack_ns,0.096795
 skathi_bcr,max_delays_ns,10.5
 skathi_bcr,period_ns,8.695
 skathi_bcr,power_mw,153.535
-skathi_bcr,setup_slack_ns,0.032336
+skathi_bcr,setup_slack_ns,0.281934
 skathi_bcr,synth_cells,13174
 skathi_bcr,timed_endpoints,17976
-skathi_bcr,wire_length_um,1.44439e+06
+skathi_bcr,wire_length_um,1.44421e+06
 skathi_bcr_eco,bench_burst_spacing_cycles,2
 skathi_bcr_eco,bench_cycles,6202
 skathi_bcr_eco,bench_edges_per_cycle,128
