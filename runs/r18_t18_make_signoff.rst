@@ -6,8 +6,10 @@ setup up to the level's setup margin rather than to zero. In run R17/T17 the top
 sign-off read +0.032 ns on the lane-phase cascade into the skew unit while flat timing
 missed it by 0.062 ns, and trial D4 (runs/d4_top_eco_setup_margin.rst) had shown the
 changed stage on T17's routed top. ``make signoff`` ran at commit a91cadb in a fresh
-clone with an empty build folder, from 10:21 to 15:21 UTC on 2026-12-25, with no other
-run on the machine::
+clone with an empty build folder, from 10:21 to 15:21 UTC on 2026-12-25. Beside it ran
+only the own clock-tree, floorplan and flat-timing scripts, on 1 and 2 threads, on its
+finished databases and into folders of their own, to draft the documents. Their
+figures equal those of the run's own steps, which this record quotes::
 
     signoff: 23 passed, 0 failed in 300 min
 
